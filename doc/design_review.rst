@@ -1,0 +1,179 @@
+========================
+Jubbah-VCR design review
+========================
+
+The block was reviewed before design work began, by reviewers who had only
+the requirements and the specification. They worked concrete cases through
+it step by step, recomputed its budgets and reported only faults they could
+show with a failing case. Cases DR1 to DR11 come from that review and SR1 to
+SR5 from a second review. Every case
+below is fixed in the specification. A case is closed when the named test or
+run passes on the current design.
+
+Severity is serious when the failing case loses or misorders traffic,
+deadlocks the port, leaves state unknown or leaves a path untimed, and minor
+when the harm is confined to a misuse or to an area or quality figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A posted write and a read of one VC accepted one cycle apart. The
+       write is granted at the edge at which the read is written, so the
+       read keeps one older posted header that no longer exists. It never
+       becomes eligible, later reads fill MAP and the port deadlocks.
+     - serious
+     - At ENQ the ``older`` count and a new posted rank are taken after the
+       same edge's posted dequeue. This is the scoreboard's only bypass, and
+       the pipeline model contains it.
+     - test=cases (DR1), test=ordering, the pipeline model's deadlock check
+       and its counterexample without the bypass in test=cases
+   * - DR2
+     - A four-entry hold buffer with ``ig_ready`` registered from the present
+       state. MAP stalls with IN, RD and ECC full, two more headers arrive
+       before ``ig_ready`` falls, and five headers meet four entries.
+     - serious
+     - Six entries and ``ig_ready`` registered from the next-state
+       occupancy, with the depth derived in the specification.
+     - test=backpressure, with a full pipeline behind a stalled MAP and an
+       assertion that the hold buffer never overflows
+   * - DR3
+     - Table accesses every other core cycle under full traffic. Each takes
+       a bank cycle, the two-entry skid buffer fills and a third header
+       arrives.
+     - serious
+     - ``ig_ready`` is 1 only if the skid buffer holds at most one header
+       after the edge, in addition to the hold-buffer rule.
+     - test=table_ecc, with table reads and writes back to back under
+       traffic and an assertion that the skid buffer never overflows
+   * - DR4
+     - Clearing a disabled RO or IDO bit in the forwarded header changes a
+       field that ECRC covers, and the receiver drops a TLP with TD = 1.
+     - serious
+     - The header is forwarded unchanged. The policy acts only on the
+       scoreboard's effective bits.
+     - test=cases (DR4), and the check in every run that ``eg_hdr`` equals
+       ``ig_hdr`` bit for bit
+   * - DR5
+     - Power-up with the divider cleared by the core reset. The control clock
+       stops during reset, control flops with synchronous resets keep
+       unknown values, the credit counters load from an unreset register,
+       and the AXI valid outputs and ``irq`` are unknown.
+     - serious
+     - The divider runs through either reset and is cleared only at the
+       start of a control reset. The credit counters load in the first core
+       cycle in which both domains are out of reset.
+     - the four-state power-up run, and the gate-level runs from random and
+       all-ones starts
+   * - DR6
+     - A core reset alone in mid-traffic reloads the credit counters while
+       the scheduler still owes returns, so a VC wraps to zero and hangs or
+       overruns the scheduler.
+     - serious
+     - A core reset clears the counters and they reload from CREDIT_INIT.
+       The scheduler's credit state for the port must be reset by the same
+       ``rst_n``, an integration rule stated with the ports.
+     - test=core_reset, whose scheduler model resets with ``rst_n``, with an
+       assertion that outstanding credits never exceed the initial count
+   * - DR7
+     - An asynchronously asserted ``rst_n`` reached ``ig_ready`` through
+       gates, so the output could change inside the neighbour's setup and
+       hold window, untimed.
+     - serious
+     - Both resets assert and release synchronously. Ready outputs are
+       registers that fall one edge before the logic enters reset. Every
+       flop, synchronizers included, is scannable.
+     - test=core_reset and test=ctrl_reset (no transfer accepted in reset,
+       an access in the first cycle after each reset), sign-off crossings
+   * - DR8
+     - With the divider hung on the register tree, insertion through it was
+       about 300 ps to the divider, 90 ps clock to output, 40 ps mux and
+       110 ps subtree, about 520 ps against 420 ps, and control flops sat
+       120 ps after core flops on single-cycle paths.
+     - serious
+     - The divider and mux are tapped from the trunk near the root (at most
+       about 190 ps), and the control subtree is balanced toward the core
+       flops.
+     - the clock insertion and skew script, through the divider, at SS and
+       FF, on the tree stage and the routed design
+   * - DR9
+     - A designed trunk with clock gates left gated branches unbalanced (84
+       ps with 72 gates on this kit), with a 40 ps macro advance on top,
+       against an 80 ps skew limit.
+     - serious
+     - Below the trunk the tree builder balances gated and ungated branches
+       together. Skew is split into at most 30 ps of macro advance and 50 ps
+       among flops, and insertion is budgeted level by level to 350 ps.
+     - the clock insertion and skew script over flops and macro clock pins
+       at SS and FF
+   * - DR10
+     - Function numbers 768 to 1023 select the next host's bank or a missing
+       bank 12, whose all-zero output is a valid codeword, so the header
+       takes a foreign policy.
+     - minor
+     - Such numbers are out of range. The header is discarded, counted and
+       logged, and the bank select is masked to the host's own three banks.
+     - test=cases (DR10), out-of-range numbers on every host
+   * - DR11
+     - The scoreboard's 6,300 flops and compares packed between the queue
+       macros give about 75% local density while the west band stays near
+       12%.
+     - minor
+     - The scoreboard takes the band from about x = 90 um eastward, and the
+       floorplan check bounds local density.
+     - the floorplan check, and the congestion map at global route
+   * - SR1
+     - A non-posted request waiting in MAP for queue room blocks the posted
+       headers and completions behind it, which must be able to pass it.
+     - serious
+     - ``ig_stop[2:0]`` tells the sender per type when a queue could fill,
+       so an obedient sender never makes MAP wait. ``ig_ready`` stays the
+       only handshake.
+     - test=cases (``ig_stop``), test=backpressure
+   * - SR2
+     - A control reset alone reloaded the credit counters, with the same
+       overrun as DR6.
+     - serious
+     - The load is armed only by a core reset, and a control reset alone
+       never reloads the counters.
+     - test=ctrl_reset, in mid-traffic, with the outstanding-credit
+       assertion
+   * - SR3
+     - In test mode the control flops skip the divider, and hold on the paths
+       they launch during scan capture was timed in no mode.
+     - serious
+     - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, 100 MHz) is timed
+       at both corners.
+     - timing in the capture mode at sign-off
+   * - SR4
+     - A table write issued during a clear could be overwritten by the
+       clear's later rows, or meet the clear on the bank port.
+     - minor
+     - The clear's response comes after its last row and no other write is
+       accepted before it. A core reset during the clear is answered with
+       SLVERR.
+     - test=table_ecc (write issued during a clear), test=core_reset (core
+       reset during a clear)
+   * - SR5
+     - A header whose entry has an uncorrectable error took an undefined VC
+       and policy.
+     - serious
+     - The header is discarded before admission, counted and logged, and
+       takes no queue place.
+     - test=table_ecc, with double-bit errors injected through ERR_INJECT
+
+The reviewers also recomputed budgets that close as specified: the bank read
+into the 12:1 mux (about 480 of 941 ps at SS with the 10% macro derate), ECC
+(about 550 ps), the eligibility compare (about 550 ps), the arbiter to the
+queue read address (about 840 ps, the tightest), all port paths, the outline
+of about 230 x 144 um, the pin counts per edge, hold at the macro inputs at
+FF with the macro advance, and static IR fed from the M8 and M9 straps. The
+eligibility round trip, the head-and-next scheme, the three-entry output
+buffer against the credits and the latencies of 8 and 7 cycles were worked
+through and hold.

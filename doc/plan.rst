@@ -1,0 +1,604 @@
+========================
+Jubbah-VCR specification
+========================
+
+Jubbah-VCR is the virtual-channel and traffic-class remap stage behind one
+x16 Gen5 port of the multi-host PCIe switch. The switch carries nine of them.
+Each core cycle the block can take one TLP header with its sideband from the
+receive transaction layer, look up the sending function in a table of 3,072
+entries held in twelve SRAM banks, map the traffic class to one of eight
+egress VCs and queue the header by VC and type in nine queue macros. A
+passing-rule scoreboard decides which non-posted and completion heads may
+leave, and an egress arbiter hands one header per cycle to the crossbar
+scheduler under per-VC credits. At 1.0625 GHz that is 1,062.5 million headers
+per second, enough for a x16 Gen5 port at payloads of 64 bytes and more.
+
+The block is built flat on ASAP7 as one level, ``vcr``, of about 48,000 cells
+and 21 macros. A single flat level keeps one clock tree within the 350 ps
+insertion cap and keeps the ten-cycle latency path out of any partition
+boundary. What is seen at the ports and registers is specified in
+*Jubbah-VCR ports and registers*. Figures marked as estimates rest on the plan
+or on the abstract macro views and are replaced by measured ones as the flow
+produces them.
+
+
+Data flow
+=========
+
+Headers enter on the west edge into a two-entry skid buffer. The head of the
+skid buffer selects one of the twelve function-table banks (three per host)
+and its address. The bank outputs meet in a 12:1 AND-OR mux, and the 64-bit
+word is checked and corrected by SEC-DED in its own stage. MAP then takes the
+VC from the entry by TC, forms the effective RO and IDO bits and admits the
+header to its queue. A header that cannot be admitted waits in MAP, and the
+headers behind it go into a six-entry hold buffer in front of MAP.
+
+Admitted headers are written into the queue macros, three banks of three
+1R1W macros (posted, non-posted and completion), each bank 192 bits wide and
+128 deep, which is 8 VCs of 16 places. The scoreboard keeps the ordering state
+of every queued header and registers the eligibility of each non-posted and
+completion head. The arbiter picks one eligible head per cycle, the macro
+read follows, and a three-entry output buffer drives the egress port on the
+east edge. The control domain, at half the core rate, holds the AXI4-Lite
+slave and the registers and sends table operations to the core domain by a
+four-phase handshake.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Unit
+     - Content
+     - Cells (estimate)
+   * - ``vcr_ingress``
+     - Skid buffer, TLP decode, bank select, ``ig_ready`` and ``ig_stop``
+     - 1,500
+   * - ``vcr_ftable``
+     - Twelve bank wrappers, 12:1 read mux, table operations, clear engine
+     - 2,500
+   * - ``vcr_ecc``
+     - SEC-DED encode on write, syndrome and correction on read
+     - 1,200
+   * - ``vcr_map``
+     - TC to VC, policy, admission, hold buffer, events
+     - 3,000
+   * - ``vcr_queue``
+     - Nine queue macro wrappers, pointers and counts, byte parity
+     - 3,000
+   * - ``vcr_order``
+     - Scoreboard and eligibility register
+     - 24,000 at P = 16
+   * - ``vcr_egress``
+     - Arbiter, credit counters, output buffer
+     - 2,500
+   * - ``vcr_csr``
+     - AXI4-Lite slave, registers, counters, log, interrupt
+     - 2,500
+   * - ``vcr_clkrst``
+     - Divider, test clock mux, reset synchronizers, ``ctrl_phase``
+     - 50
+
+The units add up to about 40,000 cells at synthesis and about 48,000 after
+timing repair. SRAMs, the clock mux and the synchronizers are instantiated
+through wrappers only, and clock gates are inferred by synthesis from
+enabled registers. The scoreboard dominates and scales with the posted depth
+P (``POSTED_DEPTH``), which is planned at 16 and may be set from 12 to 16
+after the first synthesis. Posted headers beyond P per VC are held at
+ingress.
+
+
+Pipeline
+========
+
+Edge 0 is the rising edge at which ``ig_valid`` and ``ig_ready`` are both 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 60 18
+
+   * - Stage
+     - After edge
+     - Work
+     - Registered at edge
+   * - IN
+     - 0
+     - Skid buffer head, decode, one-hot bank select, bank address
+     - 1 (address into the bank)
+   * - RD
+     - 1
+     - Bank read (218 ps clock to output), 12:1 AND-OR mux
+     - 2
+   * - ECC
+     - 2
+     - Syndrome, correction, error flags
+     - 3
+   * - MAP
+     - 3
+     - TC to VC, policy, queue select, admission
+     - 4
+   * - ENQ
+     - 4
+     - Queue macro write, scoreboard state, pointers
+     - 5
+   * - ELIG
+     - 5
+     - Eligibility of every non-posted and completion head and next entry
+     - 6
+   * - ARB
+     - 6
+     - Arbitration, credit spend, queue macro read address
+     - 7
+   * - OUT
+     - 7
+     - Queue macro read into the output buffer
+     - 8
+
+A non-posted header or a completion is registered into the output buffer at
+edge 8 and is presented on ``eg_valid`` from then on, so its latency is 8
+cycles. A posted head never waits on eligibility, so the arbiter takes it in
+the cycle after its queue write. It is written at edge 5, read at edge 6 and
+presented from edge 7, which gives 7 cycles. The limit is 10 cycles, which
+leaves two cycles for splitting a stage if timing needs it. A table write or
+read in the cycle in which the header is at the head of the skid buffer adds
+one cycle.
+
+Nothing between the skid buffer and MAP stalls. A table operation takes the
+bank port for one cycle, in which the skid head waits. Admission reserves the
+queue place at edge 4, so ENQ always succeeds. Discarded headers (an
+out-of-range function or an uncorrectable entry) are dropped between ECC and
+MAP and never enter the hold buffer.
+
+
+Ingress flow control
+====================
+
+``ig_ready`` is registered from the occupancy that the edge leaves behind. It
+is 1 for the next cycle only if, after the edge, the skid buffer holds at most
+one header and the free hold-buffer entries exceed the headers in the skid
+buffer, RD and ECC. Because one more header can arrive at the next edge, the
+rule reserves a hold entry for every header between the port and MAP. The
+case below starts from full-rate traffic and lets MAP stop admitting at edge
+k, with a depth of six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 8 8 10 14 12 14
+
+   * - Edge
+     - Accepted
+     - Skid
+     - RD
+     - ECC
+     - Hold
+     - In flight
+     - Free
+     - ``ig_ready``
+   * - k-1
+     - yes
+     - 1
+     - 1
+     - 1
+     - 0
+     - 3
+     - 6
+     - 1
+   * - k
+     - yes
+     - 1
+     - 1
+     - 1
+     - 1
+     - 3
+     - 5
+     - 1
+   * - k+1
+     - yes
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+     - 4
+     - 1
+   * - k+2
+     - yes
+     - 1
+     - 1
+     - 1
+     - 3
+     - 3
+     - 3
+     - 0
+   * - k+3
+     - no
+     - 0
+     - 1
+     - 1
+     - 4
+     - 2
+     - 2
+     - 0
+   * - k+4
+     - no
+     - 0
+     - 0
+     - 1
+     - 5
+     - 1
+     - 1
+     - 0
+   * - k+5
+     - no
+     - 0
+     - 0
+     - 0
+     - 6
+     - 0
+     - 0
+     - 0
+
+The hold buffer fills to exactly its depth and never beyond, and the same
+holds for any depth. The depth therefore decides when the port is throttled,
+not whether the buffer overflows. At full rate three headers are in flight
+after every edge, so ``ig_ready`` stays 1 only while at least four entries
+are free. Four entries is the least that carries one header per cycle. With
+six, a stall of up to two cycles at MAP passes without ``ig_ready`` falling
+(rows k and k+1), and after a longer stall the buffer settles at two entries
+while traffic runs at full rate again. The two extra entries cost about 330
+flops. A four-entry buffer with ``ig_ready`` registered from the present
+state fails in the same case, because two more headers arrive before
+``ig_ready`` falls and five headers meet four entries.
+
+The skid buffer has two entries because ``ig_ready`` is a register. When a
+table operation takes the bank port, the skid head stays, the header accepted
+at that edge makes two, and the rule drops ``ig_ready`` for one cycle. Table
+operations at edges j and j + 2 under full traffic give skid occupancies of
+2, 1, 2, 1 and never three.
+
+``ig_stop[t]`` is 1 while some VC's queue of type t has fewer free places
+than the headers of type t from the skid buffer up to MAP plus two. The count
+is taken before the edge that registers ``ig_stop``, so the margin of two
+covers the header accepted at that edge and one that was already presented
+when ``ig_stop`` rose. A sender that obeys ``ig_stop`` never lets MAP wait for
+room, so a blocked non-posted queue cannot hold posted headers and
+completions at ingress.
+
+
+Ordering scoreboard
+===================
+
+Each VC has three FIFOs, so a header never passes one of its own type. The
+only rule left for the scoreboard is that non-posted headers and completions
+must not pass an older posted header of their VC, with the RO and IDO
+exceptions. Posted headers are never blocked by the other types.
+
+* For each VC the scoreboard keeps the ordering-domain tag (the 12-bit
+  function index) of every queued posted header, by rank from the posted
+  head (rank 0 is the oldest).
+* Each non-posted and completion entry keeps its tag, its effective IDO bit
+  (and RO for completions) and a count ``older`` of the posted headers queued
+  in its VC when it was written. The count decrements, saturating at zero,
+  whenever its VC dequeues a posted header. The posted headers older than an
+  entry are then exactly ranks 0 to ``older`` - 1.
+* An entry is eligible when ``older`` is 0, or it is a completion with
+  effective RO, or it has effective IDO and none of ranks 0 to ``older`` - 1
+  holds its tag. ELIG evaluates this for the head and the next entry of all
+  16 non-posted and completion queues, which is 32 x P tag compares, and
+  registers one eligibility bit per queue. A queue can therefore dequeue back
+  to back. Eligibility only grows while an entry waits, because posted
+  headers leave ahead of it and never join ahead of it.
+
+The scoreboard has one bypass. At ENQ the new entry's ``older``, and a new
+posted entry's rank, are taken after that edge's posted dequeue in the same
+VC. Without it, a posted header accepted at edge 0 and a read of the same VC
+accepted at edge 1 fail. The posted header is granted at edge 6, the same
+edge at which the read is written, so the read keeps ``older`` = 1 with no
+posted header left. It never becomes eligible, and a later read fills MAP and
+deadlocks the port. With the bypass the read is written with ``older`` = 0 and
+leaves at edge 9. There is no other bypass, since a queue entry is read no
+earlier than the cycle after it is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - State (flops)
+     - P = 12
+     - P = 14
+     - P = 16
+   * - Posted tags, 8 x P x 12
+     - 1,152
+     - 1,344
+     - 1,536
+   * - Entry tags and IDO, 256 x 13
+     - 3,328
+     - 3,328
+     - 3,328
+   * - Completion RO, 128 x 1
+     - 128
+     - 128
+     - 128
+   * - ``older`` counts, 256 x w (w = 4 for P up to 15, 5 for 16)
+     - 1,024
+     - 1,024
+     - 1,280
+   * - Eligibility register
+     - 16
+     - 16
+     - 16
+   * - Total
+     - 5,648
+     - 5,840
+     - 6,288
+
+The queue pointers and counts belong to ``vcr_queue`` and are not included.
+The tag compares grow from 384 at P = 12 to 512 at P = 16.
+
+
+Function table and SEC-DED
+==========================
+
+Each host has three single-port 256x64 banks, 768 entries. Bank 3h + f[9:8]
+holds functions f of host h at address f[7:0]. The bank select is decoded
+from the host and the two upper function bits only, so an out-of-range
+function (f[9:8] = 3) enables no bank. Without that mask it would select bank
+3h + 3, which belongs to the next host, or a missing bank 12 whose all-zero
+output is a valid codeword. The select is registered with the address, so the
+bank outputs pass one AND-OR level before the word register.
+
+A 64-bit word holds 56 data bits and 8 check bits. Single-error correction
+over 56 data bits needs 6 check bits (2^6 = 64 is at least 56 + 6 + 1), and
+double-error detection one more, so 7 would do. The eighth bit is free in the
+64-bit word, and with 8 check bits every data column can have weight three,
+because there are exactly C(8,3) = 56 such columns. Each check bit is then
+the XOR of 21 data bits, the syndrome trees are balanced, and a single error
+is a syndrome of weight one or three while every other nonzero syndrome is
+uncorrectable. The data field was sized to the word: 24 bits of VC map, two
+policy bits and 30 reserved bits.
+
+Software writes an entry as two 32-bit writes, committed by the upper word,
+so a lookup never sees half an entry. A clear writes the zero codeword into
+all twelve banks at once in 256 cycles with ingress held.
+
+
+Egress, credits and output buffer
+=================================
+
+The arbiter grants at edge g and spends the credit then. The queue macro is
+read in the next cycle and the header enters the output buffer at g + 1. The
+room check uses the registered buffer occupancy b and the header granted one
+edge earlier and still in flight (f), but not ``eg_ready``, which arrives 424
+ps into the cycle. Granting at g is safe if b + f + 1 is at most the depth
+even when nothing leaves. At full rate one header is on the port and one is
+in flight after every edge, so b + f = 2, and three entries is the least
+depth that grants every cycle.
+
+A credit returned on ``eg_credit`` is added at the edge that samples it, and
+the counter feeds the next arbitration. A header granted at edge g is
+presented from g + 1 and transferred at g + 2 at the earliest. If the
+scheduler returns its credit L cycles after the transfer, the credit is usable
+for a grant at g + 3 + L. One VC alone therefore needs L + 3 credits to run
+at one header per cycle, and the reset value of 16 covers L up to 13 (L is
+the scheduler's and is not known here). The counters are 8 bits wide and
+CREDIT_INIT is at most 255.
+
+
+Checking the ordering rules
+===========================
+
+The ordering rules are model-checked in Murphi before ``vcr_order`` is
+written. One model holds the messages of one VC, and a second holds the ENQ,
+ELIG and ARB pipeline cycle by cycle with its tables, the one bypass and only
+the stalls stated here. Each counterexample found is kept as a directed
+testbench case. The models, their sizes, what they leave out and the
+decisions taken from them are to be described in a section of their own,
+and the decisions are to be restated here once that description exists.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 30 32
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Purpose
+   * - func
+     - 0
+     - 0
+     - ``clk_core`` 941.176 ps, ``clk_ctrl`` 1882.353 ps
+     - Operation, setup and hold
+   * - shift
+     - 1
+     - 1
+     - ``clk_scan`` 10 ns on ``clk``
+     - Scan shift through every chain
+   * - capture
+     - 1
+     - 0
+     - ``clk_scan`` 10 ns on ``clk``
+     - Scan capture, mainly hold
+
+``clk_ctrl`` is produced by one divider flop that toggles at every edge of
+``clk``, followed by a clock mux wrapper that selects ``clk`` itself when
+``test_mode`` = 1. The generated clock is defined on the mux output. The
+divider runs through either reset and is cleared only in the first core
+cycle of a control reset, which fixes the phase and resolves it in four-state
+simulation. The two clocks are synchronous, and paths between them are timed
+as single core-cycle paths with no multicycle exception.
+
+The capture mode is needed because in test mode the control flops are
+clocked through the mux's test input and skip the divider. They then sit
+about 90 ps (the divider's clock-to-output) earlier in the tree than in
+func, which takes that much hold margin from paths launched in the control
+domain. Func does not time that arrangement, and shift does not time the
+functional inputs of the flops, so capture mode is timed at both corners.
+
+Both resets are asserted and released synchronously through three-flop
+synchronizers on their own clocks, and the reset pins are timed only into
+those synchronizers. Every flop, synchronizers included, is a plain flop with
+a synchronous reset, because ASAP7 has no scan flop with an asynchronous
+reset. ``ig_ready`` is cleared from one synchronizer stage earlier than the
+core reset, so that it falls one edge before the logic enters reset.
+
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the south edge. A designed trunk of LVT
+buffers, routed on M5 and M6 at double width and double spacing, runs from
+there into the central band. Below the trunk the tree builder balances gated
+and ungated branches together. The budget below is at SS and is an estimate
+until the tree stage reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Level
+     - Delay (estimate)
+     - Arrival at its end
+   * - Pin to trunk root buffer
+     - 30 ps
+     - 30 ps
+   * - Trunk to the band feed points
+     - 140 ps
+     - 170 ps
+   * - Trunk to the divider tap
+     -
+     - at most 190 ps
+   * - Branches and leaf buffers to core flops
+     - 130 to 180 ps
+     - 300 to 350 ps
+   * - Macro clock pins
+     -
+     - 0 to 30 ps before the earliest flop
+   * - Divider clock to output
+     - 90 ps
+     - 280 ps
+   * - Clock mux
+     - 40 ps
+     - 320 ps
+   * - Control subtree to control flops
+     - at most 100 ps
+     - at most 420 ps
+
+The cap is 350 ps to core flops and macro clock pins and 420 ps through the
+divider. Skew is at most 80 ps over core flops and macro clock pins, split as
+50 ps among flops and at most 30 ps of macro advance. Hanging the macro clock
+pins early buys hold at their inputs and setup on their read paths. The
+divider is tapped from the trunk near the root, where the trunk passes
+nearest the control corner, because hanging it on the register tree would
+bring the control flops to about 520 ps. The control subtree is balanced to
+land with the core flops. That needs the tap and the subtree together within
+about 220 ps (350 - 130). With the tap at its 190 ps cap and a two-level
+subtree of about 70 ps the control flops land near 390 ps, inside the 420 ps
+cap but up to about 40 ps after the core window, and that offset is timed as
+skew on the single-cycle paths between the clocks. The insertion and skew
+script checks both clocks at SS and FF.
+
+
+Floorplan
+=========
+
+Utilization counts standard cells and macros over the core. The twelve
+256x64 banks (16.72 x 42.0 um) take 8,427 um2 and the nine 128x64 macros
+(8.36 x 33.6 um) 2,528 um2, 10,955 um2 together. With an estimated 6,500 um2
+of cells the total is 17,455 um2, which at 53% needs 32,934 um2. At 1.6:1 the
+core is 229.6 x 143.5 um, rounded to 230 x 144 um (52.7%). This outline is an
+estimate and will be replaced by the one from the first synthesis, after
+which it is fixed.
+
+* Data flows west to east along a central band. The banks stand in two rows
+  along the long sides in the western 60%, flush with the core edge, hosts 0
+  and 1 on the north edge and hosts 2 and 3 on the south. They are placed as
+  mirrored pairs whose pin edges face a shared channel. With channels of
+  about 6 um a row of three pairs is about 120 um long (estimate). The rows
+  are 42 um deep, so the band between them is 60 um high.
+* The lookup, read mux and ECC sit in the band between the bank rows, with
+  the mux near the middle of the bank span and ECC and MAP just east of it.
+* The rows continue east with the queue macros, the posted and non-posted
+  banks (six macros) on the north edge and the completion bank (three) on the
+  south edge, paired the same way. The band there is 76.8 um high.
+* The scoreboard, about 4,000 um2 with its 6,300 flops, takes the band from
+  about x = 90 um eastward, about 10,000 um2, so its local density stays near
+  one half (estimate). The queue pointers and the arbiter sit beside it and
+  the output buffer against the east edge. The floorplan check bounds local
+  density as well as the total.
+* The south-east corner stays free of macros for the control domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 14 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``ig_*``, spread over the band's height
+     - 165
+     - M4
+   * - East
+     - ``eg_*``, spread over the band's height
+     - 181
+     - M4
+   * - South
+     - AXI4-Lite, ``irq``, ``ctrl_phase``, ``clk`` (middle), resets, scan
+     - 153
+     - M5
+
+Both macro types have every signal pin on the left edge on M4 and
+obstructions on M1 to M4 only, so signals on M5 to M7 route over them.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, which also connect the
+macros' M4 supply pins, and a mesh on M8 and M9 whose straps are the block's
+supply pins. M7 carries no supply. Signals use M1 to M7. The static drop is
+budgeted at 2% of 0.7 V, 14 mV on each rail, from the M8 and M9 straps to
+every cell and macro supply pin. Any drop in the switch top's grid above
+those straps is the top level's share. The macros are assumed all active at
+1.2 mW per bank and 1.5 mW per queue macro, 27.9 mW or about 40 mA. The
+standard-cell share comes from the power run on the sustained workload.
+
+
+Threshold voltages
+==================
+
+LVT is the default, so flops and clock cells are LVT. Timing repair may use
+RVT and SLVT cells for logic, with SLVT on at most 35% of cells. No SLVT
+sequential cell is used, since the late kit update bans them.
+
+
+Scan
+====
+
+Every flop is in one of 16 chains, synchronizers and the divider included,
+and the chains are balanced within one flop. The macros are outside the
+chains. Clock gates take their test enable from ``scan_en``. Chains are
+stitched in placement order by a script on the placed database. ASAP7 scan
+flops have only an inverted output, so a chain may invert, and the scan shift
+simulation allows for that. With about 10,000 flops (estimate) a chain holds
+about 625 flops and one load takes about 6.3 us at 100 MHz.
+
+
+Late kit update
+===============
+
+After sign-off the kit's late release bans every SLVT sequential cell and the
+smallest drive of each buffer and inverter in each threshold voltage, and it
+raises wire capacitance by 12% on M1 to M7. The technology set-up makes both
+changes by script, as cell exclusions and as scaled layer RC for the flow and
+for extraction. The ECO starts from the frozen routed database, swaps the
+banned cells, repairs what the heavier wires break and routes incrementally,
+with the same targets. The outline, macros and pins stay unchanged, no banned
+instance remains, and beyond the swaps fewer than 6% of standard-cell
+instances are added, removed or resized. The ECO has its own sign-off
+configuration with the same limits and a frozen table.
