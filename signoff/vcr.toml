@@ -1,0 +1,66 @@
+include = "signoff/vcr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/vcr/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/vcr/base/6_final.odb"
+gds = "build/flow/results/asap7/vcr/base/6_final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcr_shift.sdc"]
+
+# scan capture at the shift clock's rate, where the control clock bypasses the divider
+[[mode]]
+name = "capture"
+sdc = ["constraints/vcr_capture.sdc"]
+
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# memories
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
+
+# resets and static inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "reset pins are asynchronous at the boundary and pass three-flop synchronizers on their own domain's clock"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
