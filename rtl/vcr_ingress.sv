@@ -188,16 +188,29 @@ module vcr_ingress #(
 
   assign range_drop = ecc_valid & ecc_out_of_range;
 
+  // the input decode arrives late, so it only selects between two sums made in advance
+  logic [2:0][3:0] type_flight_kept;
+  logic [2:0][3:0] type_flight_added;
+
+  always_comb begin
+    for (int kind = 0; kind < 3; kind++) begin
+      type_flight_kept[kind] = type_flight[kind]
+                             - 4'(range_drop & (ecc_type == 2'(kind)))
+                             - 4'(map_drop & (map_drop_type == 2'(kind)))
+                             - 4'(enq_valid & (enq_type == 2'(kind)));
+      type_flight_added[kind] = type_flight_kept[kind] + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       type_flight <= '0;
     end else begin
       for (int kind = 0; kind < 3; kind++) begin
-        type_flight[kind] <= type_flight[kind]
-                           + 4'(accept & (input_type == 2'(kind)))
-                           - 4'(range_drop & (ecc_type == 2'(kind)))
-                           - 4'(map_drop & (map_drop_type == 2'(kind)))
-                           - 4'(enq_valid & (enq_type == 2'(kind)));
+        if (accept && input_type == 2'(kind))
+          type_flight[kind] <= type_flight_added[kind];
+        else
+          type_flight[kind] <= type_flight_kept[kind];
       end
     end
   end

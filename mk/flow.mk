@@ -1,0 +1,106 @@
+FLOW_WORK := $(abspath $(BUILD))/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+# the platform sets its own list, so ours goes on the command line. DFFHQx4 has no scan twin,
+# and the late kit bans every SLVT sequential cell.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+OPENROAD_BATCH = openroad -no_init -no_splash -threads 8 -exit
+
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv rtl/lib/*.sv)) constraints/vcr_func.sdc \
+  flow/config.mk flow/synth.tcl
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
+  flow/pdn.tcl flow/check_supplies.tcl flow/layer_rc.tcl
+FLOW_GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl
+FLOW_DETAIL_PLACE_INPUTS = flow/detail_place.tcl
+
+.PHONY: synth floorplan place place-ci check-flow check-floorplan check-floorplan-bad \
+  place-timing layout-picture clean-flow FORCE
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# a stage runs again only when the digest of its inputs changes, whatever their dates say.
+define flow_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/synth.sha256: FORCE
+	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
+
+$(FLOW_STAMPS)/floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/synth.sha256 $(FLOW_FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/global_place.sha256: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/floorplan.sha256 $(FLOW_GLOBAL_PLACE_INPUTS))
+
+$(FLOW_STAMPS)/detail_place.sha256: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/global_place.sha256 $(FLOW_DETAIL_PLACE_INPUTS))
+
+# stages
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
+	test -f rtl/vcr.sv
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CI stops after global placement
+place-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-flow
+
+check-flow:
+	tclsh flow/check_flow.tcl $(FLOW_LOGS) $(FLOW_REPORTS)
+
+# floorplan and scan rules on the placed design
+FLOORPLAN_CHECK = FLOW_RESULTS=$(FLOW_RESULTS) \
+  MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: *//p') \
+  MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: *//p') \
+  $(OPENROAD_BATCH) flow/check_floorplan.tcl
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	CHECKED_DB=$(FLOW_RESULTS)/3_place.odb $(FLOORPLAN_CHECK)
+
+# the check must reject a database with a moved pin, a turned macro and a cut chain.
+check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_WORK)/spoiled
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SPOILED_DB=$(FLOW_WORK)/spoiled/3_place.odb \
+	  $(OPENROAD_BATCH) flow/spoil_floorplan.tcl
+	if CHECKED_DB=$(FLOW_WORK)/spoiled/3_place.odb $(FLOORPLAN_CHECK); then \
+	  echo "check-floorplan passed a spoiled database"; exit 1; fi
+
+# setup and hold in every mode on the placed design
+place-timing: $(FLOW_RESULTS)/3_place.odb
+	for mode in func shift capture; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_timing.tcl RUN_LOG_NAME_STEM=3_timing_$$mode \
+	    TIMED_DB=3_place.odb MODE_SDC=$(CURDIR)/constraints/vcr_$$mode.sdc || exit 1; \
+	done
+
+# a small picture of the placed block, from a DEF in KLayout, since the GUI here writes no image.
+layout-picture: $(FLOW_RESULTS)/3_place.odb
+	PICTURE_DB=$< PICTURE_DEF=$(FLOW_WORK)/vcr_placed.def $(OPENROAD_BATCH) flow/layout_picture.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/vcr_placed.def $(FLOW_WORK)/vcr_placed.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
