@@ -86,9 +86,13 @@ The units add up to about 40,000 cells at synthesis and about 48,000 after
 timing repair. SRAMs, the clock mux and the synchronizers are instantiated
 through wrappers only, and clock gates are inferred by synthesis from
 enabled registers. The scoreboard dominates and scales with the posted depth
-P (``POSTED_DEPTH``), which is planned at 16 and may be set from 12 to 16
-after the first synthesis. Posted headers beyond P per VC are held at
-ingress.
+P (``POSTED_DEPTH``), which may be set from 12 to 16. Posted headers beyond
+P per VC are held at ingress. P is 14, the depth that comes nearest the
+planned 48,000 placed cells. The full design synthesized to 53,259 cells at
+P = 16, 49,658 at P = 15 and 48,433 at P = 14, and placement removes about
+900 of them (ties and buffers), so P = 14 gives about 47,500 placed cells
+and P = 15 about 48,700. The ``older`` count needs 5 bits at P = 16 and 4
+below it, which is why the step from 16 to 15 is the largest.
 
 
 Pipeline
@@ -393,10 +397,30 @@ Checking the ordering rules
 The ordering rules are model-checked in Murphi before ``vcr_order`` is
 written. One model holds the messages of one VC, and a second holds the ENQ,
 ELIG and ARB pipeline cycle by cycle with its tables, the one bypass and only
-the stalls stated here. Each counterexample found is kept as a directed
-testbench case. The models, their sizes, what they leave out and the
-decisions taken from them are to be described in a section of their own,
-and the decisions are to be restated here once that description exists.
+the stalls stated here. Their sizes, run times and what they leave out are in
+*Jubbah-VCR ordering models*. The pipeline model without the bypass gives the
+DR1 deadlock, and without the rank half of the bypass it lets an IDO read pass
+a posted write of its own tag. Both traces are directed testbench cases.
+
+The models fix these rules of the scoreboard:
+
+* At one edge the posted dequeue of the grant is applied before the ENQ write.
+  A new entry takes ``older``, or its posted rank, from the count after the
+  dequeue, and is not decremented again at that edge.
+* A posted dequeue decrements every ``older`` of its VC, saturating at zero,
+  and the rank of every remaining posted entry.
+* ELIG compares an entry's tag only with the posted ranks below its
+  ``older``. Because ``older`` never exceeds the posted count, the tag table
+  needs no valid bits.
+* The eligibility register takes the next entry's result at the edge at which
+  its queue is granted, so one queue can dequeue back to back. An entry
+  written at edge t can be granted at edge t + 2 at the earliest, a posted
+  entry at t + 1.
+* Non-posted headers and completions of one VC are not ordered with respect
+  to each other, and the ordering rules hold for any choice among the
+  requesting heads.
+* A head is granted only if its VC has a credit and the output buffer's
+  occupancy plus the OUT stage plus one is at most three.
 
 
 Clocks and modes
@@ -511,18 +535,19 @@ Floorplan
 
 Utilization counts standard cells and macros over the core. The twelve
 256x64 banks (16.72 x 42.0 um) take 8,427 um2 and the nine 128x64 macros
-(8.36 x 33.6 um) 2,528 um2, 10,955 um2 together. With an estimated 6,500 um2
-of cells the total is 17,455 um2, which at 53% needs 32,934 um2. At 1.6:1 the
-core is 229.6 x 143.5 um, rounded to 230 x 144 um (52.7%). This outline is an
-estimate and will be replaced by the one from the first synthesis, after
-which it is fixed.
+(8.36 x 33.6 um) 2,528 um2, 10,955 um2 together. The first full synthesis
+gave 8,091 um2 of standard cells, so the total is 19,046 um2, which at 53%
+needs 35,936 um2. At 1.6:1 the core is 239.76 x 149.85 um (35,928 um2, on
+the row and track grid) and sits 2.16 um inside a 244.08 x 154.17 um die. The
+outline is fixed from here on. The netlist of the trial placement (7,858 um2
+of cells) fills it to 52.4%, and 54.7% once taps are placed.
 
 * Data flows west to east along a central band. The banks stand in two rows
   along the long sides in the western 60%, flush with the core edge, hosts 0
   and 1 on the north edge and hosts 2 and 3 on the south. They are placed as
-  mirrored pairs whose pin edges face a shared channel. With channels of
-  about 6 um a row of three pairs is about 120 um long (estimate). The rows
-  are 42 um deep, so the band between them is 60 um high.
+  mirrored pairs whose pin edges face a shared 14 um channel, with non-pin
+  edges back to back and a 1 um row halo round every macro. The rows are
+  42 um deep, so the band between them is about 66 um high.
 * The lookup, read mux and ECC sit in the band between the bank rows, with
   the mux near the middle of the bank span and ECC and MAP just east of it.
 * The rows continue east with the queue macros, the posted and non-posted

@@ -1,5 +1,3 @@
-# bench on rtl: verilator for the self-checking runs, icarus for the four-state power-up run
-
 SIM_DIR := $(BUILD)/sim
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -7,7 +5,7 @@ SIM_RTL := $(wildcard rtl/*_pkg.sv) $(wildcard rtl/lib/*.sv) $(filter-out %_pkg.
 SIM_BENCH := tb/vcr_model.sv tb/vcr_tb.sv
 SIM_RUNS := "+test=workload" "+test=latency" "+test=ordering +seed=1" "+test=ordering +seed=2" \
             "+test=backpressure" "+test=table_ecc" "+test=core_reset" "+test=ctrl_reset" "+test=cases" \
-            "+test=registers"
+            "+test=registers" "+test=counters" "+test=scoreboard"
 SIM_PERIOD_NS := 0.941176
 
 .PHONY: sim sim-build xcheck

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at the slow corner in the ``func`` mode unless a
+column says otherwise, with ideal clocks and placement parasitics until the clock tree exists. Overflow and DRC
+columns stay empty until global and detailed routing have run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - trial placement 1
+     - ``ae7eae7``
+     - detailed placement
+     - -74.3
+     - -443.1
+     - -8.7
+     -
+     -
+     - 18,535 (synthesis)
+   * - trial placement 2
+     - ``1905bef``
+     - detailed placement
+     - +10.6
+     - 0.0
+     - -7.6
+     -
+     -
+     - 18,590 (synthesis)
+
+Records
+-------
+
+* ``trial_placement.rst``: the first placement of the full design, its worst paths and the ingress fix.
