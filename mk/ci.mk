@@ -1,5 +1,5 @@
 SIGNOFF_CONFIG := signoff/vcr.toml
-SIGNOFF_FUNCTION_CHECKS := lock,design,bench
+SIGNOFF_FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-early
 

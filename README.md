@@ -34,9 +34,9 @@ has not been declared. Figures below come from commit `1905bef` unless a row say
 | clock insertion and skew | 350 ps, 420 ps through the divider, 80 ps | not built yet | |
 | static IR drop | 2% per rail | not run yet | |
 | bench on RTL | every run passes | 10 of 10 | `signoff run --only lock,design,bench` |
-| mutants | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), 80% (16 of 20) | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | not run yet | |
-| four-state power-up run | no control output unknown | see `tb/pending` | `make xcheck` |
+| four-state power-up run | no control output unknown after reset | passes, with `ctrl_rst_n` high for five cycles before its first assertion as the interface specification requires; the same run without a reset fails, as it must | `make xcheck` |
 
 Open items with their figures stand in `signoff/pending` and `tb/pending`.
 
@@ -52,7 +52,7 @@ repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (below), with the tools it needs installed |
-| `make ci` | `signoff run --only lock,design,bench`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make sim`, `make xcheck` | the testbench in Verilator, the four-state power-up run in Icarus |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage reruns when the content of its inputs changes |
