@@ -87,12 +87,15 @@ timing repair. SRAMs, the clock mux and the synchronizers are instantiated
 through wrappers only, and clock gates are inferred by synthesis from
 enabled registers. The scoreboard dominates and scales with the posted depth
 P (``POSTED_DEPTH``), which may be set from 12 to 16. Posted headers beyond
-P per VC are held at ingress. P is 14, the depth that comes nearest the
-planned 48,000 placed cells. The full design synthesized to 53,259 cells at
-P = 16, 49,658 at P = 15 and 48,433 at P = 14, and placement removes about
-900 of them (ties and buffers), so P = 14 gives about 47,500 placed cells
-and P = 15 about 48,700. The ``older`` count needs 5 bits at P = 16 and 4
-below it, which is why the step from 16 to 15 is the largest.
+P per VC are held at ingress. The full design synthesized to 53,259 cells at P = 16, 49,658 at
+P = 15 and 48,433 at P = 14, and placement removes about 900 of them (ties
+and buffers). P = 14 would come nearest the planned 48,000 placed cells, but
+its 7,233 um2 of cells fill the outline only to 50.6%. A 53% outline at 1.6:1
+for that netlist would be 234.3 um wide, shorter than the north macro row
+with its pin channels (234.5 um). P is therefore 16, which fills the outline
+to 52.4% and places 52,338 cells, 9% over the estimate. The scoreboard's
+head-and-next selection and its 32 x P tag compares make up most of the
+difference (about 16,000 cells at P = 16).
 
 
 Pipeline
