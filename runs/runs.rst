@@ -16,7 +16,7 @@ columns stay empty until global and detailed routing have run.
      - hold WNS (ps)
      - overflow
      - DRC
-     - cell area (um2)
+     - chip area at synthesis (um2)
    * - trial placement 1
      - ``ae7eae7``
      - detailed placement
@@ -25,7 +25,7 @@ columns stay empty until global and detailed routing have run.
      - -8.7
      -
      -
-     - 18,535 (synthesis)
+     - 18,535
    * - trial placement 2
      - ``1905bef``
      - detailed placement
@@ -34,9 +34,19 @@ columns stay empty until global and detailed routing have run.
      - -7.6
      -
      -
-     - 18,590 (synthesis)
+     - 18,590
+   * - depth 14 trial
+     - ``b47a833``
+     - detailed placement
+     - +10.7
+     - 0.0
+     - -8.2
+     -
+     -
+     - 17,965
 
 Records
 -------
 
 * ``trial_placement.rst``: the first placement of the full design, its worst paths and the ingress fix.
+* ``posted_depth.rst``: the placement at ``POSTED_DEPTH`` 14 and why the depth stays at 16.

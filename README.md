@@ -18,7 +18,8 @@ macros continuing the rows east, the logic in the central band).
 
 The design is **not signed off**. The RTL, its testbench, the ordering models, the constraints and the flow through
 placement exist and run. The clock tree, routing, GDS and a whole `signoff` run have not been done yet. RTL freeze
-has not been declared. Figures below come from commit `1905bef` unless a row says otherwise.
+has not been declared. Flow figures come from the placement of commit `1905bef` (`POSTED_DEPTH` 16, the same RTL
+and flow as now), bench and mutant figures from commit `0e55640`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +28,7 @@ has not been declared. Figures below come from commit `1905bef` unless a row say
 | hold at placement (before the tree and hold repair) | >= 0 | -7.6 ps func and capture, +0.7 ps shift | `make place-timing` |
 | throughput | >= 1,060 Mheaders/s | 1,062.5 (5,000 headers in 5,000 cycles) | `signoff run --only bench`, test=workload |
 | idle latency, accept to `eg_valid` | <= 10 cycles | 8 (non-posted, completion), 7 (posted) | test=latency |
-| standard cells | about 48,000 | 53,259 at synthesis, 52,338 placed without taps (POSTED_DEPTH 16; 47,102 at synthesis with 12) | `make synth`, `make place` |
+| standard cells | about 48,000 | 53,259 at synthesis, 52,338 placed without taps (`POSTED_DEPTH` 16; at 14, 47,382 placed but only 50.6% of the core, see `runs/posted_depth.rst`) | `make synth`, `make place` |
 | SLVT share | <= 35% | 15.8% of placed cells, no SLVT sequential cell | `3_5_threshold.rpt` |
 | outline | 1.6:1 at 53% | core 239.76 x 149.85 um (1.6:1) in a 244.08 x 154.17 um die, sized at 53% from the first full synthesis; 52.4% with the current netlist, 54.7% placed with taps | `make floorplan`, `make check-floorplan` |
 | scan | 16 chains within one flop | 16 chains of 637 and 638 flops | `3_3_scan_chains.rpt` |
