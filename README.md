@@ -53,7 +53,7 @@ repository.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (below), with the tools it needs installed |
-| `make ci` | `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check on the legalized placement (about 22 minutes from an empty `build/` on 8 threads) |
 | `make sim`, `make xcheck` | the testbench in Verilator, the four-state power-up run in Icarus |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; a stage reruns when the content of its inputs changes |
