@@ -65,7 +65,9 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=cases",
-      "+test=registers"
+      "+test=registers",
+      "+test=counters",
+      "+test=scoreboard"
     ]
   },
   "spec": "doc/interface.rst",

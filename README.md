@@ -19,7 +19,7 @@ macros continuing the rows east, the logic in the central band).
 The design is **not signed off**. The RTL, its testbench, the ordering models, the constraints and the flow through
 placement exist and run. The clock tree, routing, GDS and a whole `signoff` run have not been done yet. RTL freeze
 has not been declared. Flow figures come from the placement of commit `1905bef` (`POSTED_DEPTH` 16, the same RTL
-and flow as now), bench and mutant figures from commit `0e55640`.
+and flow as now), bench and mutant figures from the last commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,8 +34,8 @@ and flow as now), bench and mutant figures from commit `0e55640`.
 | scan | 16 chains within one flop | 16 chains of 637 and 638 flops | `3_3_scan_chains.rpt` |
 | clock insertion and skew | 350 ps, 420 ps through the divider, 80 ps | not built yet | |
 | static IR drop | 2% per rail | not run yet | |
-| bench on RTL | every run passes | 10 of 10 | `signoff run --only lock,design,bench` |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 70% (14 of 20) | `signoff run --only mutants` |
+| bench on RTL | every run passes | 12 of 12 | `signoff run --only lock,design,bench` |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30, exactly at the bar), 85% (17 of 20) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | not run yet | |
 | four-state power-up run | no control output unknown after reset | passes, with `ctrl_rst_n` high for five cycles before its first assertion as the interface specification requires; the same run without a reset fails, as it must | `make xcheck` |
 
