@@ -64,3 +64,10 @@ reason = "reset pins are asynchronous at the boundary and pass three-flop synchr
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# coverage exclusions
+
+[[coverage.exclude]]
+module = "vcr_csr"
+text = ["else if (!tbl_ack_ctrl) begin"]
+reason = "TABLE_ISSUE is entered no earlier than three control cycles after tbl_req last fell, because the previous response must be given and a new write accepted first, and a control reset holds tbl_req low throughout. tbl_ack falls one core cycle after tbl_req and is sampled into tbl_ack_ctrl every control cycle, so tbl_ack_ctrl is always 0 in TABLE_ISSUE and the implicit else, in which TABLE_ISSUE would wait for it to fall, never runs"
