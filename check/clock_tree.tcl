@@ -90,6 +90,24 @@ foreach pin [all_registers -clock_pins] {
   if {![dict exists $macro_masters [get_property [$pin instance] ref_name]]} { lappend flop_pins $pin }
 }
 
+# the divider
+# it takes its clock from the trunk near the root, ahead of every other flop, so it is held to
+# its own budget and kept out of the flop skew.
+set mux_out [lindex [[sta::find_clock clk_ctrl] sources] 0]
+set registers [all_registers -cells]
+set divider_pins {}
+foreach cell [get_fanin -to [get_pins -of_objects [$mux_out instance] -filter "direction == input"] \
+    -flat -startpoints_only -only_cells] {
+  if {$cell in $registers} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {$pin in $flop_pins} { lappend divider_pins $pin }
+    }
+  }
+}
+if {[llength $divider_pins] != 1} { give_up "expected one divider flop ahead of the clock mux, found [llength $divider_pins]" }
+set divider_pin [lindex $divider_pins 0]
+set flop_pins [lsearch -all -inline -not -exact $flop_pins $divider_pin]
+
 # arrivals by group
 set core {}
 set control {}
@@ -136,20 +154,7 @@ proc rule {name figure limit detail} {
 # header
 puts "clock tree at the $::env(CLOCK_CORNER) corner, [file tail $::env(CLOCK_DB)], $parasitics"
 puts "sinks: [dict size $core] core flops, [dict size $control] control flops,\
-  [llength $macro_pins] clock pins on [tcl::mathop::+ {*}[dict values $macro_masters]] macros"
-set mux_out [lindex [[sta::find_clock clk_ctrl] sources] 0]
-set registers [all_registers -cells]
-foreach cell [get_fanin -to [get_pins -of_objects [$mux_out instance] -filter "direction == input"] \
-    -flat -startpoints_only -only_cells] {
-  if {$cell in $registers} {
-    foreach pin [get_pins -of_objects $cell] {
-      if {$pin in $flop_pins} {
-        puts [format "divider %s clock pin at %.1f ps" [get_full_name $cell] [dict get $core [get_full_name $pin]]]
-      }
-    }
-  }
-}
-puts [format "clk_ctrl source latency %.1f ps at %s" [dict get [rise_latency $mux_out] clk_ctrl] [get_full_name $mux_out]]
+  [llength $macro_pins] clock pins on [tcl::mathop::+ {*}[dict values $macro_masters]] macros, and the divider"
 
 # every sink on exactly one clock
 set verdict [expr {[llength $stray] ? "FAIL" : "PASS"}]
@@ -158,6 +163,10 @@ puts [format "%-4s %-24s %7d     limit %5d     %s" $verdict "sinks not on one cl
   [expr {[llength $stray] ? "first [lindex $stray 0]" : "every sink on clk_core or clk_ctrl"}]]
 
 # insertion
+set divider_latency [rise_latency $divider_pin]
+if {[dict keys $divider_latency] ne "clk_core"} { give_up "the divider is not on clk_core alone" }
+rule "insertion divider" [dict get $divider_latency clk_core] 190 [get_full_name $divider_pin]
+puts [format "clk_ctrl source latency %.1f ps at %s" [dict get [rise_latency $mux_out] clk_ctrl] [get_full_name $mux_out]]
 lassign [spread $core] core_low core_low_pin core_high core_high_pin core_mean
 rule "insertion core flops" $core_high 350 [format "mean %.1f, worst %s" $core_mean $core_high_pin]
 lassign [spread $control] control_low control_low_pin control_high control_high_pin control_mean

@@ -25,17 +25,30 @@ for {set stage 0} {$stage < 6} {incr stage} {
 }
 foreach pin $late { puts "delayed [get_full_name $pin]" }
 
-# one queue macro onto the root net
-set root [[$block findBTerm clk] getNet]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_queue.* [$inst getName]]} {
-    lappend macros [list [$inst getName] $inst]
+# the macro nearest the clk pin onto the trunk, the output of the buffer at the pin
+set root ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root [[[$iterm getInst] findITerm Y] getNet]
+    lassign [[$iterm getInst] getLocation] root_x root_y
   }
 }
-if {![llength $macros]} { error "no queue macro found" }
-lassign [lindex [lsort -index 0 $macros] 0] name macro
-foreach pin {rclk wclk} {
+if {$root eq ""} { error "no buffer on the clk pin" }
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    lappend macros [list [$inst getName] $inst [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+  }
+}
+if {![llength $macros]} { error "no macro found" }
+lassign [lindex [lsort -integer -index 2 $macros] 0] name macro
+set clock_pins {}
+foreach iterm [$macro getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend clock_pins [[$iterm getMTerm] getName] }
+}
+foreach pin $clock_pins {
   set iterm [$macro findITerm $pin]
   $iterm disconnect
   $iterm connect $root

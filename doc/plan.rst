@@ -480,57 +480,59 @@ core reset, so that it falls one edge before the logic enters reset.
 Clock tree
 ==========
 
-``clk`` enters at the middle of the south edge. A designed trunk of LVT
-buffers, routed on M5 and M6 at double width and double spacing, runs from
-there into the central band. Below the trunk the tree builder balances gated
-and ungated branches together. The budget below is at SS and is an estimate
-until the tree stage reports it.
+``clk`` enters at the middle of the south edge. One LVT BUFx24 beside the pin
+drives the trunk, a wire north into the central band, routed on M5 and M6 at
+double width and double spacing like every clock net. The divider (an SDFHx4),
+the inverter behind its QN and the clock mux stand beside the trunk buffer, so
+the control clock starts about 190 ps after the pin at SS. The tree builder
+then builds two trees, one below the trunk and one below the clock mux, from
+LVT BUFx24 and BUFx12f.
 
-.. list-table::
+Clock gates are leaves of those trees. Each gate drives at most 16 flops
+without buffers of its own: a gate inferred for more flops is cloned and its
+flops split between the copies by location, and each gate is sized for its
+load (ICGx2 up to six flops, ICGx4 above). Gated flops therefore arrive one
+gate delay after the ungated ones, and the builder's subtrees that reach no
+gate are delayed by BUFx24 stages ahead of their roots until the two groups
+arrive within half a stage of each other. Each macro has a BUFx12f beside its
+clock pins, hung on the ungated net that brings the pins closest to 20 ps
+before the mean flop arrival.
+
+.. list-table:: Clock arrivals at SS
    :header-rows: 1
    :widths: 46 27 27
 
    * - Level
-     - Delay (estimate)
+     - Delay
      - Arrival at its end
-   * - Pin to trunk root buffer
+   * - Pin to trunk buffer output
+     - 35 ps
+     - 35 ps
+   * - Trunk wire, builder's root and four levels to the leaf buffers
+     - 230 ps
+     - 265 ps
+   * - Ungated delay stage and leaf net, or clock gate
+     - 30 to 60 ps
+     - 270 to 325 ps to flops
+   * - Divider clock to output, inverter and clock mux
+     - 150 ps
+     - 187 ps
+   * - Control subtree, three levels
+     - 105 ps
+     - 280 to 306 ps to control flops
+   * - Macro buffer
      - 30 ps
-     - 30 ps
-   * - Trunk to the band feed points
-     - 140 ps
-     - 170 ps
-   * - Trunk to the divider tap
-     -
-     - at most 190 ps
-   * - Branches and leaf buffers to core flops
-     - 130 to 180 ps
-     - 300 to 350 ps
-   * - Macro clock pins
-     -
-     - 0 to 30 ps before the earliest flop
-   * - Divider clock to output
-     - 90 ps
-     - 280 ps
-   * - Clock mux
-     - 40 ps
-     - 320 ps
-   * - Control subtree to control flops
-     - at most 100 ps
-     - at most 420 ps
+     - 255 to 305 ps to macro clock pins
 
-The cap is 350 ps to core flops and macro clock pins and 420 ps through the
-divider. Skew is at most 80 ps over core flops and macro clock pins, split as
-50 ps among flops and at most 30 ps of macro advance. Hanging the macro clock
-pins early buys hold at their inputs and setup on their read paths. The
-divider is tapped from the trunk near the root, where the trunk passes
-nearest the control corner, because hanging it on the register tree would
-bring the control flops to about 520 ps. The control subtree is balanced to
-land with the core flops. That needs the tap and the subtree together within
-about 220 ps (350 - 130). With the tap at its 190 ps cap and a two-level
-subtree of about 70 ps the control flops land near 390 ps, inside the 420 ps
-cap but up to about 40 ps after the core window, and that offset is timed as
-skew on the single-cycle paths between the clocks. The insertion and skew
-script checks both clocks at SS and FF.
+The delays are those of the tree stage with placement parasitics (run
+``clock tree 2`` in ``runs/``). The cap is 350 ps to core flops and macro
+clock pins and 420 ps through the divider. Skew is at most 80 ps over core
+flops and macro clock pins, split as 50 ps among flops and at most 30 ps of
+macro advance. Hanging the macro clock pins early buys hold at their inputs
+and setup on their read paths. The divider is tapped from the trunk beside
+the root, because hanging it on the register tree would bring the control
+flops to about 520 ps. The insertion and skew script checks both clocks at SS
+and FF.
 
 
 Floorplan

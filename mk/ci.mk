@@ -1,5 +1,5 @@
 SIGNOFF_CONFIG := signoff/vcr.toml
-SIGNOFF_FUNCTION_CHECKS := lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early
 

@@ -21,13 +21,21 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
   flow/pdn.tcl flow/check_supplies.tcl flow/layer_rc.tcl
 FLOW_GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/detail_place.tcl
+FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl constraints/vcr_func.sdc
+FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl
+FLOW_ROUTE_INPUTS =
+FLOW_FINISH_INPUTS =
 
-.PHONY: synth floorplan place place-ci check-flow check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route final place-ci check-flow check-floorplan check-floorplan-bad \
   place-timing layout-picture clean-flow FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
 
 # a stage runs again only when the digest of its inputs changes, whatever their dates say.
 define flow_digest
@@ -36,8 +44,9 @@ define flow_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a depth given on make's command line overrides the default in config.mk, so it is part of the digest
 $(FLOW_STAMPS)/synth.sha256: FORCE
-	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE))
+	$(call flow_digest,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE) POSTED_DEPTH=$(POSTED_DEPTH))
 
 $(FLOW_STAMPS)/floorplan.sha256: $(FLOW_RESULTS)/1_synth.odb FORCE
 	$(call flow_digest,$(FLOW_STAMPS)/synth.sha256 $(FLOW_FLOORPLAN_INPUTS))
@@ -47,6 +56,18 @@ $(FLOW_STAMPS)/global_place.sha256: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_STAMPS)/detail_place.sha256: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
 	$(call flow_digest,$(FLOW_STAMPS)/global_place.sha256 $(FLOW_DETAIL_PLACE_INPUTS))
+
+$(FLOW_STAMPS)/cts.sha256: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/detail_place.sha256 $(FLOW_CTS_INPUTS))
+
+$(FLOW_STAMPS)/global_route.sha256: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/cts.sha256 $(FLOW_GLOBAL_ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/route.sha256: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/global_route.sha256 $(FLOW_ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/finish.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/route.sha256 $(FLOW_FINISH_INPUTS))
 
 # stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -62,6 +83,19 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.sha256
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha256
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sha256
+	$(ORFS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha256
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha256
+	$(ORFS) do-finish
+	$(ORFS) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v
 
 # CI stops after global placement
 place-ci: $(FLOW_RESULTS)/3_3_place_gp.odb

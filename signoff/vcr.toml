@@ -52,6 +52,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are inserted after synthesis; functional mode holds scan_en and test_mode at 0"
 
+# constant outputs
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of both responses is always 0"
+
 # resets and static inputs
 
 [[crossing]]
