@@ -2,13 +2,22 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMED_DB)
+
+# once the tree is built, port delays count from the mean flop arrival and clocks are propagated
+set built [expr {[llength [get_cells -quiet clk_trunk_root]] > 0}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(MODE_SDC)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 sta::redirect_file_begin $::env(REPORTS_DIR)/[file rootname $::env(TIMED_DB)]_$mode.rpt
-puts "$mode mode, $::env(TIMED_DB), placement parasitics"
+puts "$mode mode, $::env(TIMED_DB), placement parasitics, [expr {$built ? {propagated} : {ideal}}] clocks"
 check_setup
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -22,12 +22,13 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
 FLOW_GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/detail_place.tcl
 FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl constraints/vcr_func.sdc
-FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl
+FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
+  constraints/vcr_shift.sdc
 FLOW_ROUTE_INPUTS =
 FLOW_FINISH_INPUTS =
 
 .PHONY: synth floorplan place cts grt route final place-ci check-flow check-floorplan check-floorplan-bad \
-  place-timing layout-picture clean-flow FORCE
+  place-timing layout-picture layout-picture-routed clean-flow FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -37,7 +38,9 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-# a stage runs again only when the digest of its inputs changes, whatever their dates say.
+# a stage runs again only when the digest of its inputs changes, whatever their dates say, and a
+# stage that fails leaves no result behind.
+.DELETE_ON_ERROR:
 define flow_digest
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
@@ -87,8 +90,18 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha256
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	$(ORFS) do-cts
 
+# the flow repairs the functional mode only, so the test modes are repaired for hold at global
+# route, one session each, and the functional mode once more for setup and hold after them
+mode_repair = REPAIR_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb REPAIR_DB_OUT=$(FLOW_RESULTS)/5_1_grt.odb \
+  MODE_SDC=$(2) REPAIR=$(3) REPAIR_STEP=5_1_$(1) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=5_1_$(1)
+
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sha256
 	$(ORFS) do-grt
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_func.sdc
+	$(call mode_repair,capture_hold,$(CURDIR)/constraints/vcr_capture.sdc,hold)
+	$(call mode_repair,shift_hold,$(CURDIR)/constraints/vcr_shift.sdc,hold)
+	$(call mode_repair,func_repair,$(FLOW_RESULTS)/5_1_grt_func.sdc,setup_hold)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha256
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -128,13 +141,21 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 	    TIMED_DB=3_place.odb MODE_SDC=$(CURDIR)/constraints/vcr_$$mode.sdc || exit 1; \
 	done
 
-# a small picture of the placed block, from a DEF in KLayout, since the GUI here writes no image.
+# small pictures of the placed and the routed block, from a DEF in KLayout, since the GUI here
+# writes no image. The routed one shows the clock wires on M5 and M6.
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
 layout-picture: $(FLOW_RESULTS)/3_place.odb
 	PICTURE_DB=$< PICTURE_DEF=$(FLOW_WORK)/vcr_placed.def $(OPENROAD_BATCH) flow/layout_picture.tcl
-	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/vcr_placed.def $(FLOW_WORK)/vcr_placed.png \
-	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/vcr_placed.def $(FLOW_WORK)/vcr_placed.png $(PICTURE_LEFS)
+
+layout-picture-routed: $(FLOW_RESULTS)/6_final.odb
+	PICTURE_DB=$< PICTURE_DEF=$(FLOW_WORK)/vcr_routed.def PICTURE_CLOCK_NETS=$(FLOW_WORK)/vcr_clock_nets.txt \
+	  $(OPENROAD_BATCH) flow/layout_picture.tcl
+	PICTURE_CLOCK_NETS=$(FLOW_WORK)/vcr_clock_nets.txt \
+	  $(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/vcr_routed.def $(FLOW_WORK)/vcr_routed.png $(PICTURE_LEFS)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
