@@ -464,10 +464,13 @@ as single core-cycle paths with no multicycle exception.
 
 The capture mode is needed because in test mode the control flops are
 clocked through the mux's test input and skip the divider. They then sit
-about 90 ps (the divider's clock-to-output) earlier in the tree than in
-func, which takes that much hold margin from paths launched in the control
-domain. Func does not time that arrangement, and shift does not time the
-functional inputs of the flops, so capture mode is timed at both corners.
+about 150 ps at SS (the divider's clock to output and its inverter) earlier
+in the tree than in func, which takes that much hold margin from paths
+launched in the control domain. Func does not time that arrangement, and
+shift does not time the functional inputs of the flops, so capture mode is
+timed at both corners. The flow repairs func only, so capture and shift are
+repaired for hold at global route, one mode per session, and func is
+repaired once more after them.
 
 Both resets are asserted and released synchronously through three-flop
 synchronizers on their own clocks, and the reset pins are timed only into
@@ -482,7 +485,9 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. One LVT BUFx24 beside the pin
 drives the trunk, a wire north into the central band, routed on M5 and M6 at
-double width and double spacing like every clock net. The divider (an SDFHx4),
+double spacing like every clock net. The wires keep the minimum width,
+because the kit's width table has no double width on either layer (the next
+legal widths are 0.12 um on M5 and 0.16 um on M6, five times the minimum). The divider (an SDFHx4),
 the inverter behind its QN and the clock mux stand beside the trunk buffer, so
 the control clock starts about 190 ps after the pin at SS. The tree builder
 then builds two trees, one below the trunk and one below the clock mux, from

@@ -261,8 +261,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # clock wires
-# double width and double spacing on M5 and M6, the only layers that clock nets route on
-create_ndr -name clock_double -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
+# double spacing on M5 and M6, the only layers that clock nets route on. The width stays at the
+# minimum, because the kit's width table allows no double width there: the next legal widths are
+# 0.12 um on M5 and 0.16 um on M6, five times the minimum. Double width (0.048 and 0.064 um) left
+# 5,297 rect-only and width violations after the first pass of detailed routing.
+create_ndr -name clock_double -spacing {M5 0.048 M6 0.064}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     assign_ndr -ndr clock_double -net [$net getName]
