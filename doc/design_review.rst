@@ -6,9 +6,10 @@ The block was reviewed before design work began, by reviewers who had only
 the requirements and the specification. They worked concrete cases through
 it step by step, recomputed its budgets and reported only faults they could
 show with a failing case. Cases DR1 to DR11 come from that review and SR1 to
-SR5 from a second review. Every case
-below is fixed in the specification. A case is closed when the named test or
-run passes on the current design.
+SR5 from a second review. Every one of those cases is fixed in the
+specification. Cases CR1 to CR7 come from a review of the clock tree as
+built, and are open. A case is closed when the named test or run passes on
+the current design.
 
 Severity is serious when the failing case loses or misorders traffic,
 deadlocks the port, leaves state unknown or leaves a path untimed, and minor
@@ -107,9 +108,10 @@ when the harm is confined to a misuse or to an area or quality figure.
        ps with 72 gates on this kit), with a 40 ps macro advance on top,
        against an 80 ps skew limit.
      - serious
-     - Below the trunk the tree builder balances gated and ungated branches
-       together. Skew is split into at most 30 ps of macro advance and 50 ps
-       among flops, and insertion is budgeted level by level to 350 ps.
+     - Every clock gate drives at most 16 flops directly, and the tree's
+       ungated subtrees are delayed to land with the gated flops. Skew is
+       split into at most 30 ps of macro advance and 50 ps among flops, and
+       insertion is budgeted level by level to 350 ps.
      - the clock insertion and skew script over flops and macro clock pins
        at SS and FF
    * - DR10
@@ -167,6 +169,66 @@ when the harm is confined to a misuse or to an area or quality figure.
      - The header is discarded before admission, counted and logged, and
        takes no queue place.
      - test=table_ecc, with double-bit errors injected through ERR_INJECT
+
+   * - CR1
+     - In capture and shift the clock mux takes ``clk`` from the trunk, so
+       the control flops skip the divider and land about 120 ps ahead of
+       their functional place. Capture hold at global route was -28.9 ps on
+       254 endpoints and still -6.1 ps after its repair, and the test modes
+       are not timed again after the functional repair that follows.
+     - serious
+     - Open. Hang the mux's test input on a core-tree net whose arrival
+       matches the divider path, and end the global-route stage by timing
+       every mode and repeating the hold sessions until none fails.
+     - ``signoff`` hold in capture and shift at SS and FF
+   * - CR2
+     - The 50 ps share for skew among flops fails on the committed tree
+       (53.9 ps at SS, 51.8 ps at FF), while at most 6.5 ps of the 30 ps
+       macro advance is used. The 80 ps total holds (60.4 ps).
+     - minor
+     - Open. Finer gate sizing, or ungated flops behind gates with the
+       enable tied high, so that every flop sees one gate delay.
+     - ``make check-clock`` at SS and FF
+   * - CR3
+     - Ten of the 21 macros end more than 20 ps after their target, after
+       the mean flop arrival, because the macro buffers' best nets are put
+       back without measuring again and other buffers load the same nets.
+     - minor
+     - Open. Measure after the restore and iterate until no buffer moves,
+       and bound late macros in the clock check.
+     - ``make check-clock`` with a lateness rule, hold at the macro inputs
+       at FF
+   * - CR4
+     - The divider's QN starts the control clock but also drives the
+       next-state gate, the ``ctrl_phase`` logic and a scan input (15.3 fF,
+       122.9 ps at SS once the divider stands beside the root), so repair
+       changes the control insertion after the tree is measured.
+     - minor
+     - Open. Give QN the clock inverter as its only load and drive the
+       other loads through a buffer beside the divider.
+     - clock path report to a control flop after each stage
+   * - CR5
+     - The repair sessions load both corners, and OpenSTA then mixes the
+       generated clock's source latency between them, which gives false
+       setup and hold failures between the core and control clocks.
+     - minor
+     - Open. Repair one corner per session and time both afterwards.
+     - one path compared in a one-corner and a two-corner session
+   * - CR6
+     - The clock check measures insertion without the OCV derates, under
+       which the worst core flop moves from 325.0 to 341.3 ps.
+     - minor
+     - Open. Measure with the mode's derates, or state that insertion is
+       nominal.
+     - ``make check-clock`` with derates
+   * - CR7
+     - The capture and shift constraints time hold on the reset pins into
+       their synchronizers, which func exempts with a reason, and the
+       capture repair spends buffers on that path.
+     - minor
+     - Open. Apply the functional mode's reset exception in capture and
+       shift.
+     - capture repair log, ``report_checks -min -from rst_n`` in capture
 
 The reviewers also recomputed budgets that close as specified: the bank read
 into the 12:1 mux (about 480 of 941 ps at SS with the 10% macro derate), ECC
