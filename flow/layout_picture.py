@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -15,6 +16,14 @@ lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 options = db.LoadLayoutOptions()
 options.lefdef_config = lefdef
+# clock wires are picked out by net name, when a list of clock nets is given
+clock_nets = set()
+if os.environ.get("PICTURE_CLOCK_NETS"):
+    with open(os.environ["PICTURE_CLOCK_NETS"]) as names:
+        clock_nets = set(names.read().split())
+    lefdef.produce_net_names = True
+    lefdef.net_property_name = "net"
+    options.lefdef_config = lefdef
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -31,6 +40,17 @@ for instance in top.each_inst():
 top.shapes(die_layer).insert(top.bbox())
 top.clear_insts()
 
+clock_layer = layout.layer(db.LayerInfo("CLOCK"))
+clock_shapes = 0
+for index in list(layout.layer_indexes()):
+    if clock_nets and layout.get_info(index).name in ("M5", "M6"):
+        for shape in top.shapes(index).each():
+            if shape.property("net") in clock_nets:
+                top.shapes(clock_layer).insert(shape.polygon)
+                clock_shapes += 1
+if clock_nets and not clock_shapes:
+    sys.exit("no clock wire found on M5 or M6")
+
 layers = {layout.get_info(index).name: index for index in layout.layer_indexes()}
 view = lay.LayoutView()
 view.show_layout(layout, False)
@@ -43,8 +63,11 @@ styles = [
     ("MACROS", 0xff606060, 0xff202020, 0),
     ("M4.PIN", 0xffd62728, 0xffd62728, 0),
     ("M5.PIN", 0xffd62728, 0xffd62728, 0),
+    ("CLOCK", 0xffff7f0e, 0xffff7f0e, 0),
 ]
 for name, fill, frame, pattern in styles:
+    if name not in layers:
+        continue
     node = lay.LayerPropertiesNode()
     node.source_layer_index = layers[name]
     node.fill_color = fill
