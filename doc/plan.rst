@@ -552,6 +552,26 @@ the row and track grid) and sits 2.16 um inside a 244.08 x 154.17 um die. The
 outline is fixed from here on. The netlist of the trial placement (7,858 um2
 of cells) fills it to 52.4%, and 54.7% once taps are placed.
 
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Box
+     - Corners (um)
+     - Size (um)
+     - Aspect
+   * - Die
+     - (0, 0) to (244.080, 154.170)
+     - 244.08 x 154.17
+     - 1.583
+   * - Core
+     - (2.160, 2.160) to (241.920, 152.010)
+     - 239.76 x 149.85
+     - 1.600
+
+Utilization of the core is 52.4% at synthesis (7,858 um2 of cells and
+10,955 um2 of macros in 35,928 um2) and 54.5% with the floorplan's own cells.
+The routed design of the first full pass holds 9,482 um2 of standard cells.
+
 * Data flows west to east along a central band. The banks stand in two rows
   along the long sides in the western 60%, flush with the core edge, hosts 0
   and 1 on the north edge and hosts 2 and 3 on the south. They are placed as

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each flow run that decided something. Timing is at the slow corner in the ``func`` mode unless a
-column says otherwise, with ideal clocks and placement parasitics until the clock tree exists. Overflow and DRC
+column says otherwise, with ideal clocks and placement parasitics until the clock tree exists, and extracted
+parasitics once the design is routed. Overflow and DRC
 columns stay empty until global and detailed routing have run.
 
 .. list-table::
@@ -45,8 +46,32 @@ columns stay empty until global and detailed routing have run.
      -
      - 17,965
 
+   * - clock tree
+     - ``0e55640``
+     - clock tree and its repair (``make cts``)
+     - +0.3
+     - 0.0
+     - -59.9 (``scan_en`` into a synchronizer, repaired at global route)
+     -
+     -
+     - 18,590
+   * - full pass
+     - ``0e55640``
+     - GDS and sign-off (``make signoff``), extracted parasitics
+     - -15.1
+     - -15.1
+     - -0.4 (FF)
+     - 0
+     - 0 at routing, 158 markers in the deck
+     - 18,590
+
 Records
 -------
 
 * ``trial_placement.rst``: the first placement of the full design, its worst paths and the ingress fix.
 * ``posted_depth.rst``: the placement at ``POSTED_DEPTH`` 14 and why the depth stays at 16.
+* ``clock_tree.rst``: the clock tree's diagnosis and the tree that was kept.
+* ``full_pass.rst``: clock tree, routing, GDS and the first whole sign-off run.
+* ``signoff.csv``: the main figures of the last whole sign-off run, written by ``signoff run --record`` from
+  ``make signoff-run``; later runs are compared with it.
+* ``vcr_routed.png``: the routed design of the full pass, written by ``make layout-picture-routed``.
