@@ -48,6 +48,15 @@ the pass. RTL freeze is declared below.
 | coverage | 90% lines and branches | 100% and 100%, nothing uncovered but one listed exclusion | `signoff run --only coverage` |
 | four-state power-up run | no control output unknown after reset | passes; the same run without a reset fails, as it must | `make xcheck` |
 
+## Known weaknesses
+
+- The design review of the clock tree as built lists seven open cases (CR1 to CR7 in `doc/design_review.rst`),
+  among them the skew between gated and ungated flops behind both timing misses.
+- Two mutants survive the bench, above the bar. One sets a non-posted entry's IDO bit to 1 in the eligibility of
+  a queue's next entry (`next_ok` in `rtl/vcr_order.sv`), which suggests that the next-entry eligibility rarely
+  decides a grant under the type round robin, or that no bench run makes it decide one. The other sets the posted
+  write of VC 4 to 1 in the scoreboard's enqueue decode.
+
 ## RTL freeze
 
 RTL freeze is declared at commit `0e55640`, the RTL of the first full pass. From here on an RTL change needs a
