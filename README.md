@@ -52,6 +52,9 @@ the pass. RTL freeze is declared below.
 
 - The design review of the clock tree as built lists seven open cases (CR1 to CR7 in `doc/design_review.rst`),
   among them the skew between gated and ungated flops behind both timing misses.
+- The clock wires on M5 and M6 have double spacing but the minimum width. The plan asked for double width too,
+  but the kit's width table has no such width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on
+  M6), and the double-width rule left 5,297 rect-only violations in detailed routing (`runs/full_pass.rst`).
 - The bench catches 29 of 30 mutants and 19 of 20 in control logic. One survivor sets a non-posted entry's IDO
   bit to 1 in the eligibility of a queue's next entry (`next_ok` in `rtl/vcr_order.sv`), which suggests that the
   next-entry eligibility rarely decides a grant under the type round robin, or that no bench run makes it decide
