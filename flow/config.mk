@@ -7,7 +7,7 @@ PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 # sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv))
-POSTED_DEPTH ?= 16
+POSTED_DEPTH ?= 14
 export VERILOG_TOP_PARAMS = POSTED_DEPTH $(POSTED_DEPTH)
 export SDC_FILE = $(PROJECT_DIR)/constraints/vcr_func.sdc
 export VCR_FUNC_SDC = $(PROJECT_DIR)/constraints/vcr_func.sdc

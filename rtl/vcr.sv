@@ -1,5 +1,5 @@
 module vcr #(
-  parameter int POSTED_DEPTH = 16
+  parameter int POSTED_DEPTH = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,5 @@
 module vcr_ingress #(
-  parameter int POSTED_DEPTH = 16
+  parameter int POSTED_DEPTH = 14
 ) (
   input  logic             clk,
   input  logic             core_rst,

@@ -1,7 +1,7 @@
 module vcr_map
   import vcr_ecc_pkg::*;
 #(
-  parameter int POSTED_DEPTH = 16
+  parameter int POSTED_DEPTH = 14
 ) (
   input  logic             clk,
   input  logic             core_rst,
