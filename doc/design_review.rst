@@ -33,8 +33,10 @@ when the harm is confined to a misuse or to an area or quality figure.
      - At ENQ the ``older`` count and a new posted rank are taken after the
        same edge's posted dequeue. This is the scoreboard's only bypass, and
        the pipeline model contains it.
-     - test=cases (DR1), test=ordering, the pipeline model's deadlock check
-       and its counterexample without the bypass in test=cases
+     - test=cases (a posted write and a read of one VC accepted 0 to 11
+       cycles apart, each at the idle latency), test=ordering, the pipeline
+       model's deadlock check and its counterexample without the bypass in
+       test=cases
    * - DR2
      - A four-entry hold buffer with ``ig_ready`` registered from the present
        state. MAP stalls with IN, RD and ECC full, two more headers arrive
@@ -42,8 +44,9 @@ when the harm is confined to a misuse or to an area or quality figure.
      - serious
      - Six entries and ``ig_ready`` registered from the next-state
        occupancy, with the depth derived in the specification.
-     - test=backpressure, with a full pipeline behind a stalled MAP and an
-       assertion that the hold buffer never overflows
+     - test=backpressure, which stalls MAP with a full queue of every VC
+       and type and checks that at most six headers are accepted behind it
+       and that none is lost
    * - DR3
      - Table accesses every other core cycle under full traffic. Each takes
        a bank cycle, the two-entry skid buffer fills and a third header
@@ -51,15 +54,16 @@ when the harm is confined to a misuse or to an area or quality figure.
      - serious
      - ``ig_ready`` is 1 only if the skid buffer holds at most one header
        after the edge, in addition to the hold-buffer rule.
-     - test=table_ecc, with table reads and writes back to back under
-       traffic and an assertion that the skid buffer never overflows
+     - test=table_ecc, with table reads and writes back to back under full
+       traffic, in which every accepted header must leave unchanged
    * - DR4
      - Clearing a disabled RO or IDO bit in the forwarded header changes a
        field that ECRC covers, and the receiver drops a TLP with TD = 1.
      - serious
      - The header is forwarded unchanged. The policy acts only on the
        scoreboard's effective bits.
-     - test=cases (DR4), and the check in every run that ``eg_hdr`` equals
+     - test=cases (RO and IDO set with TD = 1, from functions that may and
+       may not use them), and the check in every run that ``eg_hdr`` equals
        ``ig_hdr`` bit for bit
    * - DR5
      - Power-up with the divider cleared by the core reset. The control clock
@@ -80,8 +84,9 @@ when the harm is confined to a misuse or to an area or quality figure.
      - A core reset clears the counters and they reload from CREDIT_INIT.
        The scheduler's credit state for the port must be reset by the same
        ``rst_n``, an integration rule stated with the ports.
-     - test=core_reset, whose scheduler model resets with ``rst_n``, with an
-       assertion that outstanding credits never exceed the initial count
+     - test=core_reset, whose scheduler model resets with ``rst_n``, and
+       the check in every run that no VC presents more headers than its
+       credits allow
    * - DR7
      - An asynchronously asserted ``rst_n`` reached ``ig_ready`` through
        gates, so the output could change inside the neighbour's setup and
@@ -121,7 +126,8 @@ when the harm is confined to a misuse or to an area or quality figure.
      - minor
      - Such numbers are out of range. The header is discarded, counted and
        logged, and the bank select is masked to the host's own three banks.
-     - test=cases (DR10), out-of-range numbers on every host
+     - test=cases, out-of-range numbers on every host while the next
+       host's entries map every TC to VC 6, and test=latency
    * - DR11
      - The scoreboard's 6,300 flops and compares packed between the queue
        macros give about 75% local density while the west band stays near
@@ -144,8 +150,9 @@ when the harm is confined to a misuse or to an area or quality figure.
      - serious
      - The load is armed only by a core reset, and a control reset alone
        never reloads the counters.
-     - test=ctrl_reset, in mid-traffic, with the outstanding-credit
-       assertion
+     - test=ctrl_reset, in mid-traffic, where VC 2 is out of credit and
+       gets none back from the control reset, and the credit check in every
+       run
    * - SR3
      - In test mode the control flops skip the divider, and hold on the paths
        they launch during scan capture was timed in no mode.
@@ -239,3 +246,43 @@ FF with the macro advance, and static IR fed from the M8 and M9 straps. The
 eligibility round trip, the head-and-next scheme, the three-entry output
 buffer against the credits and the latencies of 8 and 7 cycles were worked
 through and hold.
+
+
+Mutant survivors
+================
+
+Two mutants of the draw survive the bench at ``POSTED_DEPTH`` 14, the same
+two as at 16 (``signoff run --only mutants``). Neither can change an output,
+for the reasons below, so both stay listed as survivors. test=scoreboard
+holds a directed case for each.
+
+The first sets the IDO bit of one non-posted or completion entry to 1 in the
+eligibility of its queue's next entry (``u_order.entry_ido[218]`` in
+``next_ok``, the completion queue of VC 6, slot 10). ``may_pass`` is 1
+whenever the entry has no older posted header, so the mutant can only turn
+``next_ok`` from 0 to 1 for an entry with at least one. An entry's count of
+older posted headers never exceeds the posted count of its VC, so the posted
+queue of that VC is then not empty and its head requests. The eligibility
+register is loaded from ``next_ok`` only at a grant of the same queue, so the
+wrong bit can act only in the next cycle. After a non-posted grant the type
+round robin prefers only the completion queue, and after a completion grant
+it takes the first request in the order posted, non-posted, completion. In
+that cycle the posted or the completion head is granted and never the next
+entry, and at the following edge the register is loaded from ``head_ok``
+again. The directed case holds a posted
+header between the head and the next entry of every queue, with the next
+entry on each of the 16 slots, and checks that the next entry follows it.
+
+The second sets the posted write of VC 4 to 1 in the scoreboard's enqueue
+decode (``u_order.posted_write[4]``). In every cycle it writes the tag on
+``enq_tag`` into rank ``posted_count`` of VC 4 without a posted grant, or
+into rank ``posted_count - 1`` with one. Either way that is the first rank
+above the posted headers that VC 4 holds after the edge. A rank is taken
+only by a real posted write, which lands on that rank at that edge and
+replaces the stray tag, and ``may_pass`` reads rank r only for an entry with
+more than r older posted headers. No held rank changes, and so no
+eligibility does. The directed case fills the posted queue of every VC to
+one short of full while other VCs enqueue headers with the tags of its IDO
+entries, and checks that its non-posted entry passes every queued posted
+header and that its completion waits for the posted header of its own
+function.

@@ -162,7 +162,7 @@ Ports
 The AXI4-Lite directions follow the AMBA AXI and ACE Protocol Specification,
 part B (AMBA AXI4-Lite), for a slave. Every output is driven from a flop, so
 no output depends combinationally on an input. The module has one parameter,
-``POSTED_DEPTH`` (12 to 16, default 16), the number of posted headers that
+``POSTED_DEPTH`` (12 to 16, default 14), the number of posted headers that
 each VC can queue.
 
 
