@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 
 # constraint coverage after stitching

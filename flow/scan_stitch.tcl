@@ -151,3 +151,68 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 utl::info FLW 931 "$total scan flops stitched into $chain_count chains of $short_length or [expr {$short_length + 1}]"
+
+# port buffers
+# buffer_ports ran before the chains existed, so a scan port can now reach a flop or its fanout
+# with no buffer between. Such a port gets the cell that the functional inputs were given.
+proc place_on_row {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+  set x [expr {$x - ($x - [$core xMin]) % [$site getWidth]}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$site getHeight], $y))}]
+  set y [expr {$y - ($y - [$core yMin]) % [$site getHeight]}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match scan* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[is_buffer $inst]} {
+    dict incr port_cells [[$inst getMaster] getName]
+  }
+}
+if {![dict size $port_cells]} {
+  utl::error FLW 932 "no buffered input port to take the port buffer cell from"
+}
+set port_cell [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_cells] 0]]
+
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+
+  set buffer [odb::dbInst_create $block $port_cell "scan_${direction}_${index}_buffer"]
+  set inner [odb::dbNet_create $block "scan_${direction}_${index}_buffered"]
+  if {$direction eq "in"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [input_iterm $buffer] connect $net
+    [output_iterm $buffer] connect $inner
+  }
+  set box [$bterm getBBox]
+  place_on_row $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend buffered [$bterm getName]
+}
+utl::info FLW 933 "[llength $buffered] scan ports buffered with [$port_cell getName]: [join $buffered {, }]"

@@ -19,7 +19,7 @@ FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv rtl/lib/*.sv)) constraints/vcr_fu
   flow/config.mk flow/synth.tcl
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
   flow/pdn.tcl flow/check_supplies.tcl flow/layer_rc.tcl
-FLOW_GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl
+FLOW_GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/detail_place.tcl
 FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl constraints/vcr_func.sdc
 FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
