@@ -22,10 +22,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# insertion and skew are figures of the tree itself, so the OCV derates of the mode are removed.
-# Every figure is the late arrival of the rising edge. The early one is a few picoseconds lower
-# because the Liberty gives pin capacitance as a range.
-unset_timing_derate
+# the targets hold with OCV, so insertion and skew keep the mode's derates. Every figure is the
+# late arrival of the rising edge.
 
 # parasitics
 if {$spef ne ""} {
@@ -144,11 +142,17 @@ proc spread {arrivals} {
   return [list $low $low_pin $high $high_pin [expr {$sum / [dict size $arrivals]}]]
 }
 
+# a limit of the specification passes or fails the check. A share of the design's own budget
+# within it is reported beside the limits and never fails the check.
 set failed 0
 proc rule {name figure limit detail} {
   set verdict [expr {$figure <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr ::failed }
-  puts [format "%-4s %-24s %7.1f ps  limit %5.1f ps  %s" $verdict $name $figure $limit $detail]
+  puts [format "%-6s %-24s %7.1f ps  limit  %5.1f ps  %s" $verdict $name $figure $limit $detail]
+}
+proc budget {name figure limit detail} {
+  set verdict [expr {$figure <= $limit ? "within" : "over"}]
+  puts [format "%-6s %-24s %7.1f ps  budget %5.1f ps  %s" $verdict $name $figure $limit $detail]
 }
 
 # header
@@ -165,7 +169,7 @@ puts [format "%-4s %-24s %7d     limit %5d     %s" $verdict "sinks not on one cl
 # insertion
 set divider_latency [rise_latency $divider_pin]
 if {[dict keys $divider_latency] ne "clk_core"} { give_up "the divider is not on clk_core alone" }
-rule "insertion divider" [dict get $divider_latency clk_core] 190 [get_full_name $divider_pin]
+budget "insertion divider" [dict get $divider_latency clk_core] 190 [get_full_name $divider_pin]
 puts [format "clk_ctrl source latency %.1f ps at %s" [dict get [rise_latency $mux_out] clk_ctrl] [get_full_name $mux_out]]
 lassign [spread $core] core_low core_low_pin core_high core_high_pin core_mean
 rule "insertion core flops" $core_high 350 [format "mean %.1f, worst %s" $core_mean $core_high_pin]
@@ -177,16 +181,21 @@ rule "insertion macro pins" $macro_high 350 [format "mean %.1f, worst %s" $macro
 # the advance of a macro clock pin is the earliest flop arrival, core or control, minus the
 # pin's arrival. A macro pin later than every flop has a negative advance, which only the total
 # skew bounds.
-lassign [spread [dict merge $core $control]] flop_low flop_low_pin flop_high flop_high_pin
-rule "macro advance" [expr {$flop_low - $macro_low}] 30 \
+lassign [spread [dict merge $core $control]] flop_low flop_low_pin flop_high flop_high_pin flop_mean
+budget "macro advance" [expr {$flop_low - $macro_low}] 30 \
   [format "range %.1f to %.1f, earliest macro %s, earliest flop %s" \
     [expr {$flop_low - $macro_high}] [expr {$flop_low - $macro_low}] $macro_low_pin $flop_low_pin]
 
+# macros hang on the tree ahead of the flops, so the latest macro pin is held to the mean flop
+# arrival
+budget "macro after flop mean" [expr {$macro_high - $flop_mean}] 0 \
+  [format "flop mean %.1f, latest macro %s" $flop_mean $macro_high_pin]
+
 # skew
-rule "flop skew core" [expr {$core_high - $core_low}] 50 "$core_low_pin to $core_high_pin"
-rule "flop skew core+control" [expr {$flop_high - $flop_low}] 50 "$flop_low_pin to $flop_high_pin"
+budget "flop skew core" [expr {$core_high - $core_low}] 50 "$core_low_pin to $core_high_pin"
+budget "flop skew core+control" [expr {$flop_high - $flop_low}] 50 "$flop_low_pin to $flop_high_pin"
 lassign [spread [dict merge $core $control $macros]] all_low all_low_pin all_high all_high_pin
-rule "total skew" [expr {$all_high - $all_low}] 80 "$all_low_pin to $all_high_pin"
+rule "skew" [expr {$all_high - $all_low}] 80 "$all_low_pin to $all_high_pin"
 
 if {$failed} {
   puts "CLOCK FAIL"

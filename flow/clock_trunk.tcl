@@ -64,8 +64,8 @@ foreach iterm $sinks {
 
 # divider path beside the root
 # the divider, the inverter behind its QN and the clock mux stand beside the trunk root, in LVT
-# and sized for the QN net's four loads, so that the control clock starts early enough for its
-# subtree to land with the core flops.
+# and sized for their loads, so that the control clock starts early enough for its subtree to
+# land with the core flops.
 set divider_path [list $divider $clock_mux]
 foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
   set inst [$iterm getInst]
@@ -86,6 +86,23 @@ set inverter [lindex $divider_path 2]
 $divider swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
 $inverter swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_L]
 $clock_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+# divider state for the logic
+# QN starts the control clock, so it drives only the clock inverter and one buffer beside it,
+# which takes the next-state gate, the ctrl_phase logic and the scan input. The net is fixed,
+# because repair on it would move the control clock after the tree is measured.
+set divider_net [[$divider findITerm QN] getNet]
+set state_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clk_divider_state_buf]
+set state_net [odb::dbNet_create $block clk_divider_state]
+foreach iterm [$divider_net getITerms] {
+  if {[$iterm getInst] eq $divider || [$iterm getInst] eq $inverter} continue
+  $iterm disconnect
+  $iterm connect $state_net
+}
+[$state_buffer findITerm A] connect $divider_net
+[$state_buffer findITerm Y] connect $state_net
+$divider_net setDoNotTouch 1
+lappend divider_path $state_buffer
+
 set offset [expr {4 * [[$root getMaster] getWidth]}]
 foreach inst $divider_path {
   $inst setLocation [expr {$trunk_x + $offset}] $root_y
@@ -141,8 +158,13 @@ foreach gate $gates {
       set clone $gate
     } else {
       set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      # the scan_en tree is fixed against repair, so its net is opened for the clone's SE pin
       foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        set net [[$gate findITerm $pin] getNet]
+        set fixed [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$clone findITerm $pin] connect $net
+        $net setDoNotTouch $fixed
       }
       set clone_net [odb::dbNet_create $block "[$gated_net getName]_$index"]
       $clone_net setSigType CLOCK

@@ -12,3 +12,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# repair
+# setup is repaired to 15 ps beyond the limit at placement and global route, which covers the
+# difference between their parasitic estimates and the extracted wires.
+export SETUP_SLACK_MARGIN = 15

@@ -8,14 +8,12 @@ foreach iterm $::vcr_root_sinks {
 set ::clock_tree_built 1
 source $::env(VCR_FUNC_SDC)
 
-# the flow also repairs hold on the scan shift paths, so scan_en is left free here, with a zero
-# input delay from the mean flop arrival as for every other port. Sign-off holds it at 0 in func
-# and at 1 in shift.
+# scan_en is left free here, with a zero input delay from the mean flop arrival as for every other
+# port, so that the scan shift paths are timed as well. Its buffer tree was built at placement and
+# is fixed. Sign-off holds it at 0 in func and at 1 in shift.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 
-# scan_en reaches every flop and clock gate. Under the case analysis of the earlier stages it was
-# a constant, so its buffer tree is built here.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
@@ -26,6 +24,49 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
+
+# clock pin slew
+# a clock gate or tree buffer whose slowest clock pin sees more than 65 ps at SS on the placement
+# estimate is made one size larger, which keeps the pins within 60 ps at TT once the wires are
+# extracted. Gate groups are bounded by count, not by spread, so a few come out long.
+set block [ord::get_db_block]
+set clock_drive_sizes {
+  ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
+  BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+}
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "" || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} continue
+    set index [lsearch -exact $clock_drive_sizes $size]
+    if {$index < 0 || $index == 5 || $index == 11} continue
+    if {[worst_sink_slew $net] > 65.0} {
+      $inst swapMaster [[ord::get_db] findMaster "[lindex $clock_drive_sizes [expr {$index + 1}]]_ASAP7_75t_L"]
+      incr resized
+    }
+  }
+  puts "post_cts: clock slew round $round, $resized clock drivers made one size larger"
+  if {!$resized} break
+}
+detailed_placement
 
 # ungated branches
 # flops behind a clock gate arrive one gate delay after the ungated flops. The builder's subtrees
@@ -107,6 +148,60 @@ while {1} {
   }
   incr stages
   detailed_placement
+}
+
+# ungated leaves
+# flops that share a tree net with clock gates, or sit on a subtree that was not delayed, still
+# land early. Each such group on a tree net gets a buffer of its own ahead of its clock pins, sized
+# for the group, while its mean arrival is more than 14 ps (half a stage) ahead of the gated flops.
+proc flop_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG|INV|AO22)} [$master getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+set leaf_stages 0
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set gated_mean [mean_arrival $gated_flops]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || [string match clk_macro_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+
+    # the divider stands on the trunk ahead of every other flop, by design
+    if {$net eq $::vcr_trunk_net} continue
+    set flops [flop_clock_pins $net]
+    if {![llength $flops] || $gated_mean - [mean_arrival $flops] < 14.0} continue
+    set count [llength $flops]
+    set cell [expr {$count <= 6 ? "BUFx4" : $count <= 12 ? "BUFx6f" : $count <= 24 ? "BUFx12f" : "BUFx16f"}]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_L] "clk_leaf_delay_$leaf_stages"]
+    set stage_net [odb::dbNet_create $block "clk_leaf_delay_${leaf_stages}_out"]
+    $stage_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $stage_net
+    }
+    $stage setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $stage setPlacementStatus PLACED
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $stage_net
+    incr leaf_stages
+    incr added
+  }
+  detailed_placement
+  puts [format "post_cts: leaf round %d, gated flops at %.1f ps, %d leaf stages added" $round $gated_mean $added]
+  if {!$added} break
 }
 
 # flop arrival at the slow corner
@@ -252,9 +347,96 @@ foreach entry $macro_buffers {
 }
 puts "post_cts: macro clock arrival minus target, best of each: $errors"
 
-# timing repair on the built tree
+# the restored nets load their drivers differently from the rounds that chose them, so each macro
+# more than 10 ps off its target is tried once more on its own. A move is taken back unless it
+# brings that macro closer without moving any macro further off than the worst one was.
+proc worst_macro_error {macro_buffers macro_target} {
+  set worst 0.0
+  foreach entry $macro_buffers {
+    set error [expr {abs([get_property [get_pins [lindex $entry 1]] arrival_max_rise] - $macro_target)}]
+    set worst [expr {max($worst, $error)}]
+  }
+  return $worst
+}
+foreach pass {1 2 3} {
+  set moved 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer macro_pin
+    set error [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - $macro_target}]
+    if {abs($error) <= 10.0} continue
+    set worst_before [worst_macro_error $macro_buffers $macro_target]
+    set old_net [[$buffer findITerm A] getNet]
+    set driver [$old_net getFirstOutput]
+    set driver_arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    lassign [$buffer getLocation] x y
+    set candidate [closest_net [clock_candidates $block] [expr {$driver_arrival - $error}] $x $y $ps_per_dbu]
+    if {[lindex $candidate 0] eq $old_net} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set new_error [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - $macro_target}]
+    if {abs($new_error) < abs($error) && [worst_macro_error $macro_buffers $macro_target] <= $worst_before} {
+      incr moved
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $old_net
+      estimate_parasitics -placement
+    }
+  }
+  set errors {}
+  foreach entry $macro_buffers {
+    lappend errors [format %.1f [expr {[get_property [get_pins [lindex $entry 1]] arrival_max_rise] - $macro_target}]]
+  }
+  puts "post_cts: macro settle pass $pass, $moved moved: $errors"
+  if {!$moved} break
+}
+
+# test clock input
+# in capture and shift the mux passes clk from its B1 input. That input hangs behind LVT buffers
+# beside the mux until it arrives with the divider path at the other input, so that the control
+# flops land in the test modes where they land in the functional mode.
+set clock_mux [$block findInst u_clkrst.u_clock_mux.u_mux]
+set divider [$block findInst {u_clkrst.divider_q$_DFF_P_}]
+set divider_input ""
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+  if {![string match INV* [[[$iterm getInst] getMaster] getName]]} continue
+  foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+    if {[$load getInst] eq $clock_mux} {
+      set divider_input "[$clock_mux getName]/[[$load getMTerm] getName]"
+    }
+  }
+}
+if {$divider_input eq ""} {
+  error "post_cts: no clock inverter between the divider and the clock mux"
+}
+set test_input [$clock_mux findITerm B1]
+set test_stages 0
+while {1} {
+  estimate_parasitics -placement
+  set divider_arrival [get_property [get_pins $divider_input] arrival_max_rise]
+  set test_arrival [get_property [get_pins "[$clock_mux getName]/B1"] arrival_max_rise]
+  puts [format "post_cts: clock mux divider input at %.1f ps, test input at %.1f ps, %d stages" \
+    $divider_arrival $test_arrival $test_stages]
+  if {$divider_arrival - $test_arrival < 10.0 || $test_stages == 8} break
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clk_test_delay_$test_stages"]
+  set stage_net [odb::dbNet_create $block "clk_test_delay_${test_stages}_out"]
+  $stage_net setSigType CLOCK
+  lassign [$clock_mux getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  [$stage findITerm A] connect [$test_input getNet]
+  $test_input disconnect
+  $test_input connect $stage_net
+  [$stage findITerm Y] connect $stage_net
+  incr test_stages
+}
+detailed_placement
+
+# setup repair on the built tree
+# this stage loads the slow corner alone, since a second corner in the session mixes the control
+# clock's source latency between them. Hold is repaired at global route, one fast session a mode.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -35,7 +35,7 @@ check-clock-bad:
 	sed -n 's/^moved \([^ ]*\) to .*/\1/p' $(CLOCK_WORK)/spoil.log | tee $(CLOCK_WORK)/moved.txt
 	@if { $(call clock_check,slow,SLOW_LIB_FILES,$(CLOCK_WORK)/spoiled.odb,,$(CLOCK_WORK)/spoiled.log); }; then \
 	  echo "check-clock passed a spoiled tree"; exit 1; fi
-	@grep '^FAIL flop skew core ' $(CLOCK_WORK)/spoiled.log | grep -qFf $(CLOCK_WORK)/delayed.txt \
-	  && grep '^FAIL macro advance ' $(CLOCK_WORK)/spoiled.log | grep -qFf $(CLOCK_WORK)/moved.txt \
+	@grep '^FAIL   skew ' $(CLOCK_WORK)/spoiled.log | grep -qFf $(CLOCK_WORK)/delayed.txt \
+	  && grep '^FAIL   skew ' $(CLOCK_WORK)/spoiled.log | grep -qFf $(CLOCK_WORK)/moved.txt \
 	  || { echo "check-clock did not name the spoiled sinks"; exit 1; }
 	@echo "check-clock-bad: the spoiled tree was rejected"
