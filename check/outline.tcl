@@ -27,26 +27,28 @@ proc result {rule passed detail} {
   }
 }
 
-# standard cells as synthesized and macros over the core, the rule by which the outline was sized.
-# Scan replacement, tie cells and well taps come later and are reported beside it.
-set cell_area 0.0
+# utilization is measured on the netlist as it enters placement, scan flops included, plus the
+# macros, over the core. Well taps, end caps, the clock tree, repair buffers and fill are left out,
+# and the synthesized netlist is reported beside it.
+set synthesized_area 0.0
 foreach inst [$synthesized getInsts] {
   if {![[$inst getMaster] isBlock]} {
-    set cell_area [expr {$cell_area + [area_of $synthesized [$inst getMaster]]}]
+    set synthesized_area [expr {$synthesized_area + [area_of $synthesized [$inst getMaster]]}]
   }
 }
-set floorplan_area 0.0
-set tap_area 0.0
+set cell_area 0.0
+set physical_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [area_of $block $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE_WELLTAP"} {
-    set tap_area [expr {$tap_area + $area}]
-  } elseif {[$master getType] ne "CORE_SPACER"} {
-    set floorplan_area [expr {$floorplan_area + $area}]
+  } elseif {[string match CORE_WELLTAP [$master getType]] || [string match CORE_SPACER [$master getType]]
+            || [string match ENDCAP* [$master getType]] || [string match PHY_EDGE_* [$inst getName]]} {
+    set physical_area [expr {$physical_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 set core [$block getCoreArea]
@@ -57,12 +59,12 @@ set target_utilization 53.0
 set utilization_tolerance 1.0
 set utilization [expr {$core_area > 0 ? 100.0 * ($cell_area + $macro_area) / $core_area : 0.0}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f%% at synthesis (%.0f um2 cells, %.0f um2 macros, %.0f um2 core), limit %.0f%% within %.0f point" \
+  [format "%.1f%% entering placement (%.0f um2 cells, %.0f um2 macros, %.0f um2 core), limit %.0f%% within %.0f point" \
     $utilization $cell_area $macro_area $core_area $target_utilization $utilization_tolerance]
 if {$core_area > 0} {
-  puts [format "note: the floorplan's own cells fill %.1f%% (%.0f um2), %.1f%% with the well taps" \
-    [expr {100.0 * ($floorplan_area + $macro_area) / $core_area}] $floorplan_area \
-    [expr {100.0 * ($floorplan_area + $macro_area + $tap_area) / $core_area}]]
+  puts [format "note: %.1f%% at synthesis (%.0f um2 cells), %.1f%% with the well taps and end caps (%.0f um2)" \
+    [expr {100.0 * ($synthesized_area + $macro_area) / $core_area}] $synthesized_area \
+    [expr {100.0 * ($cell_area + $macro_area + $physical_area) / $core_area}] $physical_area]
 }
 
 # aspect ratios. The core height comes in whole rows of 0.27 um, each worth 0.003 in the ratio

@@ -35,7 +35,7 @@ proc overlap {a_left a_bottom a_right a_top b_left b_bottom b_right b_top} {
   return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
 }
 
-set synthesized [load $::env(FLOW_RESULTS)/1_synth.odb]
+set entering [load $::env(FLOW_RESULTS)/2_floorplan.odb]
 set block [load $::env(CHECKED_DB)]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -55,12 +55,14 @@ set halo [expr {1.0 * $dbu}]
 set pin_channel [expr {14.0 * $dbu}]
 set chain_count 16
 
-# utilization at the floorplan
+# utilization of the netlist entering placement, scan flops included, well taps and end caps left
+# out
 set cell_area 0.0
-foreach inst [$synthesized getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set cell_area [expr {$cell_area + [area_of $inst]}]
-  }
+foreach inst [$entering getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
+      [string match ENDCAP* [$master getType]] || [string match PHY_EDGE_* [$inst getName]]} continue
+  set cell_area [expr {$cell_area + [area_of $inst]}]
 }
 set macro_area 0.0
 foreach inst $macros {
@@ -68,7 +70,7 @@ foreach inst $macros {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f%% of the core at synthesis (%.0f um2 cells, %.0f um2 macros), target %.0f%%" \
+  [format "%.1f%% of the core entering placement (%.0f um2 cells, %.0f um2 macros), target %.0f%%" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
     $target_utilization]
 set placed_area 0.0
@@ -337,13 +339,10 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  foreach layer {M8 M9} {
+  foreach layer {M5 M6 M7 M8 M9} {
     if {![dict exists $straps $layer]} {
       lappend layer_faults "$net_name has no straps on $layer"
     }
-  }
-  if {[dict exists $straps M7]} {
-    lappend layer_faults "$net_name has [dict get $straps M7] straps on M7"
   }
   set pin_layers {}
   foreach bterm [$net getBTerms] {
@@ -358,7 +357,7 @@ foreach net_name {VDD VSS} {
   }
 }
 result layers [expr {[llength $layer_faults] == 0}] \
-  [expr {[llength $layer_faults] ? [lindex $layer_faults 0] : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply straps and pins on M8 and M9, none on M7"}]
+  [expr {[llength $layer_faults] ? [lindex $layer_faults 0] : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply straps on M5 to M9, pins on M8 and M9"}]
 
 if {$failures} {
   puts "floorplan check: $failures rules failed"
