@@ -8,7 +8,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # synchronized resets inactive.
 set_case_analysis 1 [get_ports test_mode]
 
-# shift mode puts every scan flop on its scan input and opens every clock gate.
+# shift mode puts every scan flop on its scan input and opens every clock gate. The scan_en tree
+# itself is timed in capture mode.
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
@@ -34,3 +35,10 @@ set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
+
+# both resets are asynchronous at the pins, as in functional mode. Their paths into the first
+# stages of the synchronizers are bounded to one scan period and carry no hold check.
+set reset_ports [get_ports {rst_n ctrl_rst_n}]
+set reset_first_stages [get_pins {u_clkrst.*rst*sync.stage[0]*/D}]
+set_max_delay 10000 -ignore_clock_latency -from $reset_ports -to $reset_first_stages
+set_false_path -hold -from $reset_ports -to $reset_first_stages

@@ -568,9 +568,13 @@ of cells) fills it to 52.4%, and 54.7% once taps are placed.
      - 239.76 x 149.85
      - 1.600
 
-Utilization of the core is 52.4% at synthesis (7,858 um2 of cells and
-10,955 um2 of macros in 35,928 um2) and 54.5% with the floorplan's own cells.
-The routed design of the first full pass holds 9,482 um2 of standard cells.
+Starting utilization is the standard-cell area of the netlist as it enters
+placement, scan flops included, plus the macros, over the core. Well taps, end
+caps, the clock tree, repair buffers and fill are left out. It must lie within
+53% plus or minus 1 point. The frozen RTL at ``POSTED_DEPTH`` 14 fills the core
+to 52.7% (7,971 um2 of cells and 10,955 um2 of macros in 35,928 um2), against
+50.6% for the synthesized netlist before scan replacement (``make
+check-outline`` on the flow of this release).
 
 * Data flows west to east along a central band. The banks stand in two rows
   along the long sides in the western 60%, flush with the core edge, hosts 0
@@ -614,14 +618,68 @@ The routed design of the first full pass holds 9,482 um2 of standard cells.
 Both macro types have every signal pin on the left edge on M4 and
 obstructions on M1 to M4 only, so signals on M5 to M7 route over them.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps, which also connect the
-macros' M4 supply pins, and a mesh on M8 and M9 whose straps are the block's
-supply pins. M7 carries no supply. Signals use M1 to M7. The static drop is
-budgeted at 2% of 0.7 V, 14 mV on each rail, from the M8 and M9 straps to
-every cell and macro supply pin. Any drop in the switch top's grid above
-those straps is the top level's share. The macros are assumed all active at
-1.2 mW per bank and 1.5 mW per queue macro, 27.9 mW or about 40 mA. The
-standard-cell share comes from the power run on the sustained workload.
+The power grid uses M1 and M2 rails, a mesh of M5, M6 and M7 straps at a
+5.4 um pitch per net, and M8 and M9 straps whose M8 and M9 shapes are the
+block's supply pins. Signals use M1 to M7. The static drop is budgeted at 2%
+of 0.7 V, 14 mV on each rail, from the M9 straps to every cell and macro
+supply pin. Any drop in the switch top's grid above those straps is the top
+level's share. The macros are assumed all active at 1.2 mW per bank and
+1.5 mW per queue macro, 27.9 mW or about 40 mA. The standard-cell share comes
+from the power run on the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 14 48
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Resistance (ohm/um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - 70, 46
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4, 1.08 over macros
+     - 3.9
+     - vertical straps, taking the macros' M4 pins
+   * - M6
+     - 0.288
+     - 5.4
+     - 1.3
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 5.4
+     - 0.74
+     - vertical straps, joining the mesh to M8
+   * - M8
+     - 1.6
+     - 10.8
+     - 0.25
+     - horizontal straps and supply pins
+   * - M9
+     - 1.6
+     - 21.6
+     - 0.25
+     - vertical straps, supply pins fed by the top
+
+The pitches follow from the current. The workload draws about 140 mW, or
+200 mA per rail over 35,900 um2 of core, which is 0.16 mA in each 5.4 um
+square of the mesh. The M2 rail carries it at most 2.7 um to a via stack
+into M5, and M5 at most 2.7 um to an M6 crossing, each well under 1 mV.
+M6 and M7 then spread it over the 10.8 um between M8 straps of one net, where
+a 0.544 um M7 strap costs about 0.74 ohm/um. M7 is used by signals very
+little, so its straps take no routing that is needed. A queue macro draws
+2.1 mA through M4 pins only 8.36 um long, which the 5.4 um pitch crosses once
+or twice per net. The extra M5 straps over every macro, at 1.08 um, give it
+eight crossings per net. The joins are via arrays between neighbouring layers
+(M5 to M6, M6 to M7, M7 to M8 and M8 to M9), with cut pitches set to the rule
+deck's via spacing. A via stack from M5 straight to M8 would need M6 and M7
+landings wider than the deck allows.
 
 
 Threshold voltages

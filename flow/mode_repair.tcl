@@ -3,7 +3,8 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPAIR_DB_IN)
 
-# one mode a session, since constraints cannot be unloaded
+# one mode and one corner a session, since constraints cannot be unloaded and a second corner
+# mixes the control clock's source latency between the two
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
@@ -12,25 +13,72 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+proc violations {kind} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  return $count
+}
+proc summary {when} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set line [format "%s %s %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
+    $::env(REPAIR_STEP) $::env(CORNERS) $when [expr {$setup * 1e12}] [violations max] [expr {$hold * 1e12}] [violations min]]
+  puts $line
+  return $line
+}
+
 # global route parasitics
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+set before [summary before]
+set hold_before [violations min]
+set setup_before [violations max]
 
 # repair
-if {$::env(REPAIR) eq "hold"} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-} else {
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+global_route -start_incremental
+set cells [llength [[ord::get_db_block] getInsts]]
+set masters [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]
+switch $::env(REPAIR) {
+  setup {
+    repair_design_helper
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  }
+  hold {
+    # an endpoint whose slack on the incremental routes disagrees with the repair's own estimate
+    # makes the repair insert buffers with no gain, so its iterations are capped at two for each
+    # failing endpoint. The routed ECO mends what is left on extracted wires.
+    if {$hold_before} {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations [expr {2 * $hold_before + 200}] -verbose
+    }
+  }
+  report {}
+  default {
+    error "mode_repair: unknown repair $::env(REPAIR)"
+  }
 }
-detailed_placement
-check_placement
+set changed [expr {$cells != [llength [[ord::get_db_block] getInsts]] ||
+                   $masters ne [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]}]
 
-# the guides follow the new cells
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
+# the guides follow the new and moved cells
+if {$changed} {
+  detailed_placement
+  check_placement
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-write_db $::env(REPAIR_DB_OUT)
+set after [summary after]
+
+# the make loop reads the violations found before repair, and whether the database changed
+set report [open $::env(REPORTS_DIR)/$::env(REPAIR_STEP).summary w]
+puts $report $before
+puts $report $after
+puts $report "violations setup $setup_before hold $hold_before changed $changed"
+close $report
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+if {$changed} {
+  write_db $::env(REPAIR_DB_OUT)
+}

@@ -8,12 +8,8 @@ foreach iterm $::vcr_root_sinks {
 set ::clock_tree_built 1
 source $::env(VCR_FUNC_SDC)
 
-# scan_en is left free here, with a zero input delay from the mean flop arrival as for every other
-# port, so that the scan shift paths are timed as well. Its buffer tree was built at placement and
-# is fixed. Sign-off holds it at 0 in func and at 1 in shift.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_outside 0 [get_ports scan_en]
-
+# scan_en stays at 0 as in the functional constraints. The scan paths are repaired for hold at
+# global route in the test modes' own sessions.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
@@ -429,6 +425,44 @@ while {1} {
   $test_input connect $stage_net
   [$stage findITerm Y] connect $stage_net
   incr test_stages
+}
+detailed_placement
+
+# divider state line
+# the divider is clocked from the trunk near the root, about 270 ps ahead of ctrl_phase, the one
+# flop that reads its state (through its D logic and as the next flop of the scan chain). The
+# state reaches its loads through a line of LVT buffers beside the divider, long enough for hold
+# at SS with 15 ps to spare, which covers FF, where every delay shrinks by about the same factor.
+set state_net [$block findNet clk_divider_state]
+set phase_flop [$block findInst {u_clkrst.ctrl_phase$_DFF_P_}]
+if {$state_net eq "NULL" || $phase_flop eq "NULL"} {
+  error "post_cts: divider state net or ctrl_phase flop not found"
+}
+set phase_clock [get_pins "[$phase_flop getName]/CLK"]
+set state_stages 0
+while {1} {
+  estimate_parasitics -placement
+  set worst [get_property [get_pins "[$phase_flop getName]/D"] slack_min]
+  set scan_input [get_pins "[$phase_flop getName]/SI"]
+  set scan_arrival [expr {min([get_property $scan_input arrival_min_rise], [get_property $scan_input arrival_min_fall])}]
+  set scan_slack [expr {$scan_arrival - [get_property $phase_clock arrival_max_rise] - 15.0}]
+  set worst [expr {min($worst, $scan_slack)}]
+  puts [format "post_cts: divider state hold at SS %.1f ps (scan input estimated), %d stages" $worst $state_stages]
+  if {$worst >= 15.0 || $state_stages == 16} break
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clk_divider_state_delay_$state_stages"]
+  set stage_net [odb::dbNet_create $block "clk_divider_state_delay_${state_stages}_out"]
+  foreach iterm [$state_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $stage_net
+  }
+  [$stage findITerm A] connect $state_net
+  [$stage findITerm Y] connect $stage_net
+  lassign [$divider getLocation] x y
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  set state_net $stage_net
+  incr state_stages
 }
 detailed_placement
 

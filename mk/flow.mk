@@ -25,6 +25,8 @@ FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl con
 FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_ROUTE_INPUTS =
+FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/route_extract.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
+  constraints/vcr_shift.sdc
 FLOW_FINISH_INPUTS =
 
 .PHONY: synth floorplan place cts grt route final place-ci check-flow check-floorplan check-floorplan-bad \
@@ -69,8 +71,11 @@ $(FLOW_STAMPS)/global_route.sha256: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_STAMPS)/route.sha256: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_digest,$(FLOW_STAMPS)/global_route.sha256 $(FLOW_ROUTE_INPUTS))
 
+$(FLOW_STAMPS)/route_eco.sha256: $(FLOW_RESULTS)/5_4_routed.odb FORCE
+	$(call flow_digest,$(FLOW_STAMPS)/route.sha256 $(FLOW_ROUTE_ECO_INPUTS))
+
 $(FLOW_STAMPS)/finish.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
-	$(call flow_digest,$(FLOW_STAMPS)/route.sha256 $(FLOW_FINISH_INPUTS))
+	$(call flow_digest,$(FLOW_STAMPS)/route_eco.sha256 $(FLOW_FINISH_INPUTS))
 
 # stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
@@ -87,24 +92,59 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.sha256
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha256
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# the tree and its setup repair load the slow corner alone (see mode_repair below)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
-	$(ORFS) do-cts
+	$(ORFS) do-cts CORNERS=slow
 
-# the flow repairs the functional mode only, so the test modes are repaired for hold at global
-# route, one session each, and the functional mode once more for setup and hold after them
+# repair after global routing, one mode and one corner a session, because OpenSTA mixes the control
+# clock's source latency between corners loaded together: setup of the functional mode at SS,
+# then hold of capture, shift and functional mode at FF, and the test modes' setup is reported at
+# the end. The routed ECO repeats the repair on extracted wires until no mode fails.
 mode_repair = REPAIR_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb REPAIR_DB_OUT=$(FLOW_RESULTS)/5_1_grt.odb \
-  MODE_SDC=$(2) REPAIR=$(3) REPAIR_STEP=5_1_$(1) \
-  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=5_1_$(1)
+  MODE_SDC=$(3) REPAIR=$(4) REPAIR_STEP=5_1_$(1) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=5_1_$(1) CORNERS=$(2)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sha256
-	$(ORFS) do-grt
-	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_1_grt_func.sdc
-	$(call mode_repair,capture_hold,$(CURDIR)/constraints/vcr_capture.sdc,hold)
-	$(call mode_repair,shift_hold,$(CURDIR)/constraints/vcr_shift.sdc,hold)
-	$(call mode_repair,func_repair,$(FLOW_RESULTS)/5_1_grt_func.sdc,setup_hold)
+	rm -f $(FLOW_REPORTS)/5_1_*.summary
+	$(ORFS) do-grt CORNERS=slow SKIP_INCREMENTAL_REPAIR=1
+	$(call mode_repair,func_setup_1,slow,$(CURDIR)/constraints/vcr_func.sdc,setup)
+	$(call mode_repair,capture_hold_1,fast,$(CURDIR)/constraints/vcr_capture.sdc,hold)
+	$(call mode_repair,shift_hold_1,fast,$(CURDIR)/constraints/vcr_shift.sdc,hold)
+	$(call mode_repair,func_hold_1,fast,$(CURDIR)/constraints/vcr_func.sdc,hold)
+	$(call mode_repair,capture_setup,slow,$(CURDIR)/constraints/vcr_capture.sdc,report)
+	$(call mode_repair,shift_setup,slow,$(CURDIR)/constraints/vcr_shift.sdc,report)
+	cat $(FLOW_REPORTS)/5_1_*.summary | grep -v '^violations'
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha256
+# the routed database is kept as it left the router, and the scripted ECO below works on a copy
+$(FLOW_RESULTS)/5_4_routed.odb: $(FLOW_STAMPS)/route.sha256
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(FLOW_RESULTS)/5_route.odb $@
+
+# the last violations are repaired on the routed database, one mode and one corner a session on
+# the extracted wires, each repair routed incrementally: setup of the functional mode at SS, then
+# hold of capture and functional mode at FF (capture times the shift paths too). A round is
+# repeated once while any session changed the database, and every mode is reported at the end.
+route_eco = ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
+  MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc REPAIR=$(4) ECO_STEP=5_4_$(1) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_$(1) CORNERS=$(2)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route_eco.sha256
+	rm -f $(FLOW_REPORTS)/5_4_*.summary
+	cp $(FLOW_RESULTS)/5_4_routed.odb $(FLOW_RESULTS)/5_route.odb.new
+	ROUTED_DB=$(FLOW_RESULTS)/5_route.odb.new ROUTED_SPEF=$(FLOW_RESULTS)/5_route.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	mv $(FLOW_RESULTS)/5_route.odb.new $(FLOW_RESULTS)/5_route.odb
+	for round in 1 2; do \
+	  $(call route_eco,func_setup_$$round,slow,func,setup) || exit 1; \
+	  $(call route_eco,capture_hold_$$round,fast,capture,hold) || exit 1; \
+	  $(call route_eco,func_hold_$$round,fast,func,hold) || exit 1; \
+	  grep -qs 'changed 1' $(FLOW_REPORTS)/5_4_*_$$round.summary || break; \
+	done
+	for mode in func capture shift; do \
+	  $(call route_eco,$${mode}_slow,slow,$$mode,report) || exit 1; \
+	  $(call route_eco,$${mode}_fast,fast,$$mode,report) || exit 1; \
+	done
+	cat $(FLOW_REPORTS)/5_4_*.summary | grep -v '^violations'
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha256
 	$(ORFS) do-finish
