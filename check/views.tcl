@@ -182,6 +182,7 @@ foreach view [list ${top}_func.sdc ${top}_shift.sdc ${top}_capture.sdc] {
   set text [read_text [file join $folder $view]]
   verdict [regexp -line "^current_design $top\$" $text] "$view names the current design $top"
   verdict [regexp -line {^create_clock } $text] "$view creates a clock"
+  verdict [expr {![regexp -line {^\s*source } $text]}] "$view stands alone, with no script sourced"
 }
 
 if {$failures} {

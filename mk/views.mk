@@ -29,9 +29,13 @@ $(VIEWS_DIR)/$(1)/vcr.v: $(2)/6_final.odb
 	@mkdir -p $$(@D)
 	cp $(2)/6_final.v $$@
 
-$(VIEWS_DIR)/$(1)/vcr_%.sdc: constraints/vcr_%.sdc
-	@mkdir -p $$(@D)
-	{ echo 'current_design vcr'; cat $$<; } > $$@
+$(VIEWS_DIR)/$(1)/vcr_%.sdc: constraints/vcr_%.sdc $(2)/6_final.odb views/mode_sdc.tcl
+	@mkdir -p $$(@D) $(VIEWS_DIR)/work/$(1)
+	VIEWS_DB=$(2)/6_final.odb VIEWS_MODE_SDC=$$< VIEWS_OUT=$$@ \
+	  VIEWS_LIBS="$$$$($$(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p')" \
+	  $$(VIEWS_OPENROAD) views/mode_sdc.tcl > $(VIEWS_DIR)/work/$(1)/sdc_$$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/work/$(1)/sdc_$$*.log; exit 1; }
+	test -s $$@
 
 $(VIEWS_DIR)/$(1)/vcr.lef: $(2)/6_final.odb views/abstract.tcl
 	@mkdir -p $$(@D) $(VIEWS_DIR)/work/$(1)
