@@ -27,9 +27,9 @@ FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraint
 FLOW_ROUTE_INPUTS =
 FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/route_extract.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
-FLOW_FINISH_INPUTS =
+FLOW_FINISH_INPUTS = flow/final_names.tcl
 
-.PHONY: synth floorplan place cts grt route final place-ci check-flow check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts grt route final cell-counts place-ci check-flow check-floorplan check-floorplan-bad \
   place-timing layout-picture layout-picture-routed clean-flow FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -147,7 +147,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route_eco.sha256
 	cat $(FLOW_REPORTS)/5_4_*.summary | grep -v '^violations'
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.sha256
-	$(ORFS) do-finish
+	$(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_names.tcl
 	$(ORFS) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v
 
 # CI stops after global placement
@@ -199,3 +199,8 @@ layout-picture-routed: $(FLOW_RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# standard cells in every stage's database, with what the tree and the repairs add
+cell-counts:
+	COUNTED_DBS="$(addprefix $(FLOW_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_4_routed.odb 5_route.odb 6_final.odb)" \
+	  $(OPENROAD_BATCH) flow/cell_counts.tcl
