@@ -13,3 +13,20 @@ foreach net [$block getNets] {
   incr renamed
 }
 utl::info FLW 950 "$renamed nets named like an instance renamed"
+
+# nothing is repaired after this point, and global_connect leaves fixed instances alone, which left
+# the scan_en tree's supply pins on no net. The fixes are lifted before the final connection.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr lifted
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+utl::info FLW 951 "$lifted fixed instances released for the final supply connection"
+

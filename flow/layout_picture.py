@@ -28,14 +28,16 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# cells and macros on layers of their own, drawn from their outlines
+# cells and macros on layers of their own, drawn from their outlines. Fill, taps and decaps are
+# left out, so that the placed logic shows as a density.
+physical_only = ("FILLER", "TAPCELL", "DECAP")
 cell_layer = layout.layer(db.LayerInfo("CELLS"))
 macro_layer = layout.layer(db.LayerInfo("MACROS"))
 die_layer = layout.layer(db.LayerInfo("DIE"))
 for instance in top.each_inst():
     if instance.cell.name.startswith("fake"):
         top.shapes(macro_layer).insert(instance.bbox())
-    elif "_ASAP7_75t_" in instance.cell.name:
+    elif "_ASAP7_75t_" in instance.cell.name and not instance.cell.name.startswith(physical_only):
         top.shapes(cell_layer).insert(instance.bbox())
 top.shapes(die_layer).insert(top.bbox())
 top.clear_insts()
@@ -59,7 +61,7 @@ view.clear_layers()
 # later layers are drawn over earlier ones
 styles = [
     ("DIE", 0xffffffff, 0xff000000, 1),
-    ("CELLS", 0xff9cc3e6, 0xff9cc3e6, 0),
+    ("CELLS", 0xff4a7fb5, 0xff4a7fb5, 0),
     ("MACROS", 0xff606060, 0xff202020, 0),
     ("M4.PIN", 0xffd62728, 0xffd62728, 0),
     ("M5.PIN", 0xffd62728, 0xffd62728, 0),

@@ -25,7 +25,7 @@ FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl con
 FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_ROUTE_INPUTS =
-FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/route_extract.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
+FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_FINISH_INPUTS = flow/final_names.tcl
 
@@ -140,6 +140,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route_eco.sha256
 	  $(call route_eco,func_hold_$$round,fast,func,hold) || exit 1; \
 	  grep -qs 'changed 1' $(FLOW_REPORTS)/5_4_*_$$round.summary || break; \
 	done
+	ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route.spef ECO_STEP=5_4_scan_enable \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_scan_enable.tcl RUN_LOG_NAME_STEM=5_4_scan_enable
 	for mode in func capture shift; do \
 	  $(call route_eco,$${mode}_slow,slow,$$mode,report) || exit 1; \
 	  $(call route_eco,$${mode}_fast,fast,$$mode,report) || exit 1; \

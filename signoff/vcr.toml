@@ -17,7 +17,7 @@ sdc = ["constraints/vcr_func.sdc"]
 name = "shift"
 sdc = ["constraints/vcr_shift.sdc"]
 
-# scan capture at the shift clock's rate, where the control clock bypasses the divider
+# scan capture at the shift clock's rate, where the control clock is taken from the clock mux's test input
 [[mode]]
 name = "capture"
 sdc = ["constraints/vcr_capture.sdc"]
@@ -66,6 +66,12 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous at the boundary and pass three-flop synchronizers on their own domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["capture"]
+reason = "in capture the same reset pins reach the first stages of the same synchronizers, clocked by clk_scan; the synchronized resets are held inactive in test mode"
 
 [power]
 workload = "test=workload"
