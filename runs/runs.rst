@@ -64,14 +64,27 @@ columns stay empty until global and detailed routing have run.
      - 0
      - 0 at routing, 158 markers in the deck
      - 18,590
+   * - closure run
+     - ``7190163``
+     - GDS and sign-off, extracted parasitics
+     - +2.1
+     - 0.0
+     - +3.9 (FF)
+     - 0
+     - 0 at routing, 0 judged markers in the deck
+     - 17,965
 
 Records
 -------
 
 * ``trial_placement.rst``: the first placement of the full design, its worst paths and the ingress fix.
-* ``posted_depth.rst``: the placement at ``POSTED_DEPTH`` 14 and why the depth stays at 16.
+* ``posted_depth.rst``: the placement at ``POSTED_DEPTH`` 14 and why the depth first stayed at 16 (the
+  depth is 14 since RTL freeze, once utilization was measured entering placement).
 * ``clock_tree.rst``: the clock tree's diagnosis and the tree that was kept.
 * ``full_pass.rst``: clock tree, routing, GDS and the first whole sign-off run.
 * ``signoff.csv``: the main figures of the last whole sign-off run, written by ``signoff run --record`` from
   ``make signoff-run``; later runs are compared with it.
-* ``vcr_routed.png``: the routed design of the full pass, written by ``make layout-picture-routed``.
+* ``closure_power_grid.rst``, ``closure_clock_tree.rst``, ``closure_scan.rst``, ``closure_timing.rst``: each
+  class of the first pass's misses, its cause and fix, with the figures before and after.
+* ``release.rst``: the closure run from an empty build folder through the whole sign-off run.
+* ``vcr_routed.png``: the routed design of the closure run, written by ``make layout-picture-routed``.
