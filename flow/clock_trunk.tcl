@@ -112,14 +112,12 @@ foreach inst $divider_path {
 }
 
 # gated branches
-# every clock gate drives at most 16 flops, cloned and split by location where it had more, and
-# is sized for its load. The tree builder then builds only the trunk's and the control clock's
+# every clock gate drives at most 16 flops within 30 um (width plus height of their box), cloned
+# and split by location where it had more or wider, and is sized for its load. A group split by
+# count alone spread over up to 133 um, where even the largest gate gave 83 ps of clock slew. The tree builder then builds only the trunk's and the control clock's
 # trees, and each gate drives its flops without buffers of its own. That keeps gated and ungated
 # flops one gate delay apart, which the post-tree script closes.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_sinks {sinks limit span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -127,8 +125,12 @@ proc split_sinks {sinks limit} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set keyed {}
   foreach sink $sinks {
     lappend keyed [list $sink [lindex [$sink getAvgXY] $axis]]
@@ -137,7 +139,7 @@ proc split_sinks {sinks limit} {
   set half [expr {([llength $keyed] + 1) / 2}]
   set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
   set upper [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
-  return [concat [split_sinks $lower $limit] [split_sinks $upper $limit]]
+  return [concat [split_sinks $lower $limit $span] [split_sinks $upper $limit $span]]
 }
 
 set small_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
@@ -148,12 +150,19 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_1_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend scan_leaves [list [[$inst findITerm Y] getNet] $x $y]
+  }
+}
 set clones 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
   set index 0
-  foreach group [split_sinks $sinks 16] {
+  foreach group [split_sinks $sinks 16 [expr {30 * $dbu}]] {
     if {$index == 0} {
       set clone $gate
     } else {
@@ -185,6 +194,36 @@ foreach gate $gates {
     $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $clone setPlacementStatus PLACED
     $clone swapMaster [expr {[llength $group] <= 6 ? $small_gate : $large_gate}]
+
+    # every gate, moved to its group, takes its scan enable from the nearest leaf of the scan_en
+    # tree, which was built for the gates where they stood
+    if {[llength $scan_leaves]} {
+      lassign [$clone getLocation] x y
+      set nearest ""
+      set best 1e12
+      foreach leaf $scan_leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance < $best} {
+          set nearest $leaf_net
+          set best $distance
+        }
+      }
+      set enable [$clone findITerm SE]
+      set old_net [$enable getNet]
+      if {$old_net eq $nearest} {
+        incr index
+        continue
+      }
+      foreach net [list $old_net $nearest] {
+        $net setDoNotTouch 0
+      }
+      $enable disconnect
+      $enable connect $nearest
+      foreach net [list $old_net $nearest] {
+        $net setDoNotTouch 1
+      }
+    }
     incr index
   }
 }
