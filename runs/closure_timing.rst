@@ -81,19 +81,19 @@ hold at three (-1.7 ps), and every mode then met setup and hold at SS and FF on 
    * - setup, func SS
      - -15.1 ps on 1 endpoint
      - +1.5 ps
-     - +2.1 ps
+     - +1.2 ps
    * - hold, func FF
      - -0.4 ps on 1 endpoint
      - +7.8 ps
-     - +4.0 ps
+     - +4.6 ps
    * - hold, capture and shift FF
      - -0.4 ps on 1 endpoint
      - +9.5 and +9.1 ps
-     - +3.9 ps
+     - +4.7 ps
    * - hold at SS, every mode
      - met
      - +10.7 ps or more
-     - +11.2 ps or more
+     - +10.9 ps or more
 
-The flow's figures now agree with sign-off's within 1 ps on setup. On hold the flow reads up to 6 ps more
-than sign-off, inside its 10 ps repair margin.
+The flow's figures now agree with sign-off's within 0.3 ps on setup. On hold the flow reads up to 5 ps
+more than sign-off, inside its 10 ps repair margin.

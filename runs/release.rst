@@ -80,10 +80,10 @@ Sign-off
      - figure
      - limit
    * - slack: setup, func SS
-     - +2.1 ps (the flow's routed view: +1.5 ps)
+     - +1.2 ps (the flow's routed view: +1.5 ps)
      - >= 0
    * - slack: hold, every mode at FF
-     - +3.9 ps capture and shift, +4.0 ps func (the flow's view: +9.5, +9.1 and +7.8 ps)
+     - +4.7 ps capture and shift, +4.6 ps func (the flow's view: +9.5, +9.1 and +7.8 ps)
      - >= 0
    * - ir
      - 1.33% VDD (9.3 mV), 1.36% VSS (9.5 mV)
@@ -111,15 +111,13 @@ Sign-off
      - pass, each with its spoiled-input run failing
      -
 
-The flow's own routed figures agree with sign-off's within 1 ps on setup and within 6 ps on hold, where
-the flow keeps a 10 ps margin.
+The flow's own routed figures agree with sign-off's within 0.3 ps on setup and within 5 ps on hold, where
+the flow keeps a 10 ps margin. The run before the scan-enable step read +2.1 ps setup and +3.9 ps hold.
 
 Worst paths
 -----------
 
-From ``signoff``'s own reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of the run above). The
-setup figure of +2.1 ps is the command's worst register path; the worst port path in its report reads
-+1.2 ps::
+From ``signoff``'s own reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of the run above)::
 
    func SS setup     +1.2 ps   ig_hdr[126] (input port clocked by clk_core) -> u_ingress.type_flight[7]$_SDFF_PP0_
    func FF setup   +184.8 ps   ig_valid (input port clocked by clk_core) -> u_ingress.skid_hdr[121]$_DFFE_PP_

@@ -67,9 +67,9 @@ columns stay empty until global and detailed routing have run.
    * - closure run
      - ``7190163``
      - GDS and sign-off, extracted parasitics
-     - +2.1
+     - +1.2
      - 0.0
-     - +3.9 (FF)
+     - +4.6 (FF)
      - 0
      - 0 at routing, 0 judged markers in the deck
      - 17,965

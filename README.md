@@ -28,9 +28,9 @@ this database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941.176 ps, WNS >= 0 | +2.1 ps over register paths, +1.2 ps on the worst port path (func, extracted parasitics, 5% OCV, 10% macro derate, 28 ps uncertainty); the flow's own routed figure +1.5 ps | closure run, `signoff` slack |
-| hold, every mode, SS and FF | >= 0 | +3.9 ps (capture and shift at FF), +4.0 ps (func at FF), +11.2 ps or more at SS | closure run, `signoff` slack |
-| setup in shift and capture | 10 ns | +5,972 ps or more | closure run, `signoff` slack |
+| core clock, setup at SS | 941.176 ps, WNS >= 0 | +1.2 ps (func, an ingress port path; extracted parasitics, 5% OCV, 10% macro derate, 28 ps uncertainty); the flow's own routed figure +1.5 ps | closure run, `signoff` slack |
+| hold, every mode, SS and FF | >= 0 | +4.6 ps (func at FF), +4.7 ps (capture and shift at FF), +10.9 ps or more at SS | closure run, `signoff` slack |
+| setup in shift and capture | 10 ns | +6,258 ps or more | closure run, `signoff` slack |
 | clock insertion to flops and macro pins, SS, with OCV | <= 350 ps | 330.3 ps to core flops (mean 306.0), 303.0 ps to macro clock pins | closure run, `make check-clock` on the extracted design |
 | insertion through the divider, SS | <= 420 ps | 319.2 ps to control flops (mean 305.4), divider clock pin at 37.6 ps | as above |
 | skew over flops and macro pins, SS and FF | <= 80 ps | 64.8 ps at SS, 47.6 ps at FF; design budgets: macro advance 10.9 ps (30), skew among flops 53.9 ps at SS (50, over) and 38.4 ps at FF | as above |
