@@ -65,7 +65,8 @@ this database.
   mutant survivors are shown there to change no output. The RTL is frozen with it.
 - The clock wires on M5 and M6 have double spacing but the minimum width, because the kit's width table has no
   double width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on M6).
-- The late-kit ECO has been tried on the first full pass's database only (`runs/eco_trial.rst`).
+- The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) has been tried on the first full pass's database only, and
+  that trial failed sign-off (`runs/eco_trial.rst`). It has not been run on the closure database.
 
 ## RTL freeze
 
