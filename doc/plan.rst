@@ -715,3 +715,30 @@ with the same targets. The outline, macros and pins stay unchanged, no banned
 instance remains, and beyond the swaps fewer than 6% of standard-cell
 instances are added, removed or resized. The ECO has its own sign-off
 configuration with the same limits and a frozen table.
+
+The banned list is read from the kit's Liberty files. A cell with a setup or
+hold check is sequential (flops, scan flops, latches and clock gates), and
+every such cell in SLVT is banned. A buffer or inverter is a cell whose
+function is A or !A. Its family is the stem of its name ahead of the drive
+(BUF, INV, CKINVDC, HB1 to HB4) in one threshold voltage, and its drive is
+the number after the x, with p as the decimal point (INVxp33 is 0.33,
+CKINVDCx5p33 is 5.33) and a trailing letter (BUFx4f) ignored. The smallest
+drive of each family is banned, also where the platform's dont-use list
+already bars it, so each delay buffer HB1 to HB4, which comes in one drive
+only, is banned whole. A banned sequential cell is replaced by the same cell
+in LVT, and a banned buffer or inverter by the next allowed drive of its
+family, or by the smallest allowed buffer or inverter of its threshold voltage
+above it where the family has none (BUFx3 for the delay buffers).
+
+The ECO works one mode and one corner a session on the routed wires,
+extracted with the scaled rules, and routes each session's changes
+incrementally before the next session reads them. The frozen database is
+first timed in every mode at SS and FF. Then the banned cells are swapped.
+Then setup, slew and capacitance are repaired in the functional mode at SS,
+slew and capacitance at FF, and hold in capture and the functional mode at FF
+and then at SS. That round is repeated once if it changed anything, and every
+mode is timed again at the end. The swaps move about 7,500 cells by a site,
+which leaves the router pins of untouched neighbours without an access point
+(DRT-1231) when it rips them up, so the session that swaps routes every signal
+net again on the global routes. Slew is repaired to 288 ps, 10% inside the limit, because
+the wires of the changed nets are only known after routing.

@@ -1,23 +1,27 @@
 ECO_WORK := $(abspath $(BUILD))/eco
 ECO_TECH := $(ECO_WORK)/tech
 ECO_RESULTS := $(ECO_WORK)/results/asap7/$(DESIGN)/base
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/$(DESIGN)/base
 ECO_STAMPS := $(ECO_WORK)/stamps
 
 # the frozen database is the flow's own, built by its target final. A copy elsewhere can stand in
 # with ECO_FROZEN_DIR=... ECO_FROZEN_STAGE= (nothing is then built).
 ECO_FROZEN_DIR ?= $(abspath $(BUILD))/flow/results/asap7/$(DESIGN)/base
 ECO_FROZEN_STAGE ?= final
-ECO_THREADS ?= 8
+# six threads, beside the frozen design's sign-off run on eight
+ECO_THREADS ?= 6
 
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
-# the late kit's cells and RC in a flow of its own, on the frozen flow's settings
+# the late kit's cells and RC in a flow of its own, on the frozen flow's settings. The banned
+# cells join the flow's own dont-use list.
 ECO_ORFS = BANNED_CELLS=$(ECO_TECH)/banned_cells.txt $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' LAYER_PARASITICS_FILE=$(CURDIR)/eco/layer_rc.tcl RCX_RULES=$(ECO_TECH)/rcx_patterns.rules
+  DONT_USE_CELLS="$(FLOW_DONT_USE) $$(cut -d' ' -f1 $(ECO_TECH)/banned_cells.txt)" \
+  LAYER_PARASITICS_FILE=$(CURDIR)/eco/layer_rc.tcl RCX_RULES=$(ECO_TECH)/rcx_patterns.rules
 
 ECO_TECH_INPUTS = eco/banned_cells.tcl eco/scale_rcx.tcl
-ECO_INPUTS = eco/extract.tcl eco/repair.tcl eco/route.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/global_route.tcl \
+ECO_INPUTS = eco/repair.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
   constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
 
 .PHONY: eco eco-tech check-eco check-eco-bad
@@ -44,37 +48,48 @@ $(ECO_STAMPS)/eco.sha256: $(ECO_FROZEN_STAGE) $(ECO_TECH)/banned_cells.txt $(ECO
 	$(call flow_digest,$(ECO_INPUTS) $(ECO_TECH)/banned_cells.txt $(ECO_TECH)/rcx_patterns.rules \
 	  $(ECO_FROZEN_DIR)/6_final.odb $(ECO_FROZEN_DIR)/6_final.sdc,$(FLOW_DONT_USE))
 
-# $(1) step, $(2) mode, $(3) input database, $(4) repair, $(5) swaps
-eco_repair = ECO_STEP=$(1) MODE_SDC=$(CURDIR)/constraints/vcr_$(2).sdc ECO_DB_IN=$(3) \
-  ECO_DB_OUT=$(ECO_RESULTS)/eco_$(1).odb ECO_SPEF=$(ECO_RESULTS)/eco_frozen.spef ECO_REPAIR=$(4) ECO_SWAP=$(5) \
-  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_$(1)
+# $(1) step, $(2) corner, $(3) mode, $(4) design, setup, hold or report, $(5) 1 to swap the banned cells first
+eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
+  MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_REPAIR=$(4) ECO_SWAP=$(5) ECO_STEP=eco_$(1) ECO_SETUP_MARGIN=3 ECO_FULL_ROUTE_NETS=5000 \
+  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_$(1) CORNERS=$(2)
 
-# the frozen wires extracted under the late rules, which every repair session reads, the frozen
-# database measured in the test modes, then the swaps and the functional repair, hold in both test
-# modes, the functional mode once more after them, one session each, and the route
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sha256
-	@mkdir -p $(@D)
-	ECO_DB_IN=$(ECO_FROZEN_DIR)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/eco_frozen.spef \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract
-	$(call eco_repair,frozen_shift,shift,$(ECO_FROZEN_DIR)/6_final.odb,none,0)
-	$(call eco_repair,frozen_capture,capture,$(ECO_FROZEN_DIR)/6_final.odb,none,0)
-	$(call eco_repair,func_swap,func,$(ECO_FROZEN_DIR)/6_final.odb,setup_hold,1)
-	$(call eco_repair,shift_hold,shift,$(ECO_RESULTS)/eco_func_swap.odb,hold,0)
-	$(call eco_repair,capture_hold,capture,$(ECO_RESULTS)/eco_shift_hold.odb,hold,0)
-	$(call eco_repair,func_repair,func,$(ECO_RESULTS)/eco_capture_hold.odb,setup_hold,0)
-	ECO_DB_IN=$(ECO_RESULTS)/eco_func_repair.odb ECO_DB_OUT=$@ ECO_FROZEN_DB=$(ECO_FROZEN_DIR)/6_final.odb \
-	  MODE_SDC=$(CURDIR)/constraints/vcr_func.sdc \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_route
-	cp $(ECO_FROZEN_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+# the frozen database on the late rules, one mode and one corner a session: first measured in
+# every mode, then rounds of setup, slew and capacitance at SS, slew and capacitance at FF, and
+# hold of capture and functional mode at FF and then at SS (capture times the shift paths too),
+# each routed incrementally and extracted for the next. The first session swaps the banned cells
+# ahead of its repair, on the wires that they had, which saves a routing pass. A second round
+# runs while the first changed anything, and every mode is measured at the end.
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
+	@mkdir -p $(@D) $(ECO_REPORTS)
+	rm -f $(ECO_REPORTS)/eco_*.rpt
+	cp $(ECO_FROZEN_DIR)/6_final.odb $@.new
+	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_route.spef \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+	mv $@.new $@
+	for mode in func capture shift; do \
+	  $(call eco_session,frozen_$${mode}_slow,slow,$$mode,report,0) || exit 1; \
+	  $(call eco_session,frozen_$${mode}_fast,fast,$$mode,report,0) || exit 1; \
+	done
+	for round in 1 2; do \
+	  $(call eco_session,func_setup_$$round,slow,func,setup,$$((round == 1))) || exit 1; \
+	  $(call eco_session,func_design_$$round,fast,func,design,0) || exit 1; \
+	  $(call eco_session,capture_hold_$$round,fast,capture,hold,0) || exit 1; \
+	  $(call eco_session,func_hold_$$round,fast,func,hold,0) || exit 1; \
+	  $(call eco_session,capture_hold_slow_$$round,slow,capture,hold,0) || exit 1; \
+	  $(call eco_session,func_hold_slow_$$round,slow,func,hold,0) || exit 1; \
+	  grep -qs 'changed 1' $(ECO_REPORTS)/eco_*_$$round.rpt || break; \
+	done
+	for mode in func capture shift; do \
+	  $(call eco_session,$${mode}_slow,slow,$$mode,report,0) || exit 1; \
+	  $(call eco_session,$${mode}_fast,fast,$$mode,report,0) || exit 1; \
+	done
+	cp $(ECO_FROZEN_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	grep -h -E '^eco_|^swap|round|routed again' $(ECO_REPORTS)/eco_*.rpt
 
-# database, netlist, SPEF on the late rules, and GDS
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
+# fill, names, database, netlist, SPEF on the late rules, and GDS, as the frozen flow finishes
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_names.tcl
 	$(ECO_ORFS) do-gds
-	cd $(ECO_WORK)/reports/asap7/$(DESIGN)/base && \
-	  cat eco_frozen_shift.rpt eco_frozen_capture.rpt eco_func_swap.rpt \
-	    eco_shift_hold.rpt eco_capture_hold.rpt eco_func_repair.rpt eco_route.rpt
 
 # banned cells left and the share of cells changed beyond the swaps, against the frozen database
 ECO_CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit

@@ -1,4 +1,6 @@
 SIGNOFF_OUT := $(BUILD)/signoff/vcr
+SIGNOFF_ECO_CONFIG := signoff/vcr_eco.toml
+SIGNOFF_ECO_OUT := $(BUILD)/signoff/vcr_eco
 
 # own checks on the finished design, each with the run on a spoiled input that must fail
 SIGNOFF_OWN_CHECKS := xcheck check-scan check-scan-bad check-clock check-clock-bad \
@@ -7,33 +9,73 @@ SIGNOFF_OWN_CHECKS := xcheck check-scan check-scan-bad check-clock check-clock-b
 # the clock check reads the extracted parasitics of the finished design
 SIGNOFF_OWN_ARGS := CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
 
-.PHONY: signoff signoff-run signoff-own
+# the ECO's database gets the checks that its changes can break, in folders of its own
+SIGNOFF_ECO_OWN_CHECKS := check-eco check-eco-bad check-scan check-clock check-threshold
+SIGNOFF_ECO_OWN_ARGS := CHECK_SCAN_DIR=$(BUILD)/check_scan_eco SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+  CLOCK_WORK=$(abspath $(BUILD))/check_clock_eco CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
+  CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef THRESHOLD_DB=$(ECO_RESULTS)/6_final.odb
+
+# the stage that the sign-off runs wait for. make signoff builds it once and then runs the
+# frozen design's sign-off beside the ECO, so that only one make works on the flow's stages.
+SIGNOFF_FINAL ?= final
+
+.PHONY: signoff signoff-vcr signoff-eco signoff-run signoff-own signoff-eco-run signoff-eco-own
 
 # every stage is rebuilt when the content of its inputs changed, so from an empty build/ this
-# is the whole flow to GDS. Both parts run even when the first fails.
+# is the whole flow to GDS and the ECO. Every part runs even when another fails.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	grep -h -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff/run.log | tail -1; \
-	cat $(BUILD)/signoff/own.txt; \
+	$(MAKE) --no-print-directory -j 2 -k SIGNOFF_FINAL= ECO_FROZEN_STAGE= signoff-vcr signoff-eco || status=1; \
+	for log in run eco_run; do \
+	  grep -h -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff/$$log.log | tail -1 || echo "$$log: no verdict"; \
+	done; \
+	cat $(BUILD)/signoff/own.txt $(BUILD)/signoff/eco_own.txt; \
 	exit $$status
 
-signoff-run: final
+signoff-vcr:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-eco:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(BUILD)/signoff/eco_run.log; \
+	echo "check-eco FAIL (the ECO did not finish, build/signoff/eco.log)" > $(BUILD)/signoff/eco_own.txt
+	$(MAKE) --no-print-directory eco > $(BUILD)/signoff/eco.log 2>&1
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-own || status=1; \
+	exit $$status
+
+signoff-run: $(SIGNOFF_FINAL)
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/run.log; \
 	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/run.log | grep -qx 'SIGNOFF PASS'
 
-signoff-own: final
+signoff-eco-run: eco
 	@mkdir -p $(BUILD)/signoff
-	@: > $(BUILD)/signoff/own.txt; status=0; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_OWN_ARGS) > $(BUILD)/signoff/$$check.log 2>&1; then \
-	    echo "$$check PASS" >> $(BUILD)/signoff/own.txt; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j 8 --record --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(BUILD)/signoff/eco_run.log; \
+	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/eco_run.log | grep -qx 'SIGNOFF PASS'
+
+# $(1) checks, $(2) their arguments, $(3) result file
+define own_checks
+	@mkdir -p $(BUILD)/signoff
+	@: > $(BUILD)/signoff/$(3).txt; status=0; \
+	for check in $(1); do \
+	  if $(MAKE) --no-print-directory $$check $(2) > $(BUILD)/signoff/$(3)_$$check.log 2>&1; then \
+	    echo "$$check PASS" >> $(BUILD)/signoff/$(3).txt; \
 	  else \
-	    echo "$$check FAIL (build/signoff/$$check.log)" >> $(BUILD)/signoff/own.txt; status=1; \
+	    echo "$$check FAIL (build/signoff/$(3)_$$check.log)" >> $(BUILD)/signoff/$(3).txt; status=1; \
 	  fi; \
 	done; \
-	cat $(BUILD)/signoff/own.txt; \
+	cat $(BUILD)/signoff/$(3).txt; \
 	exit $$status
+endef
+
+signoff-own: $(SIGNOFF_FINAL)
+	$(call own_checks,$(SIGNOFF_OWN_CHECKS),$(SIGNOFF_OWN_ARGS),own)
+
+signoff-eco-own: eco
+	$(call own_checks,$(SIGNOFF_ECO_OWN_CHECKS),$(SIGNOFF_ECO_OWN_ARGS),eco_own)
