@@ -16,7 +16,7 @@ VIEWS_LAYER_RC = $(CURDIR)/flow/layer_rc.tcl
 VIEWS_LIB_LIST_ss := SLOW_LIB_FILES
 VIEWS_LIB_LIST_ff := FAST_LIB_FILES
 
-.PHONY: views views-eco views-check-bad integration-pins
+.PHONY: views views-eco views-check-bad integration-pins integration-arcs
 
 # $(1) name of the set, $(2) results folder, $(3) extraction rules, $(4) layer RC script. The GDS
 # and the netlist are written with the final database, so the copies follow the database.
@@ -86,3 +86,13 @@ views-check-bad: views
 integration-pins: $(VIEWS_SOURCE)/6_final.odb
 	test -n "$(INTEGRATION_RUN)"
 	PINS_DB=$< PINS_DOC=doc/integration.rst PINS_RUN="$(INTEGRATION_RUN)" $(VIEWS_OPENROAD) views/pin_table.tcl
+
+# the model arc table reads the signoff views as they stand and never rebuilds them
+ARCS_SS_LIB ?= $(VIEWS_DIR)/signoff/vcr_ss.lib
+ARCS_FF_LIB ?= $(VIEWS_DIR)/signoff/vcr_ff.lib
+
+integration-arcs:
+	test -n "$(INTEGRATION_RUN)"
+	for model in $(ARCS_SS_LIB) $(ARCS_FF_LIB); do test -f $$model || { echo "$$model is missing"; exit 1; }; done
+	ARCS_SS_LIB=$(ARCS_SS_LIB) ARCS_FF_LIB=$(ARCS_FF_LIB) ARCS_DOC=doc/integration.rst ARCS_RUN="$(INTEGRATION_RUN)" \
+	  tclsh views/arc_table.tcl
