@@ -28,8 +28,8 @@ if {![dict size $banned]} {
 }
 set_dont_use [get_lib_cells -quiet [lmap cell [dict keys $banned] {string cat */ $cell}]]
 
-proc violations {kind} {
-  llength [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+proc violations {kind {slack_max 0}} {
+  llength [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max $slack_max]
 }
 proc summary {when} {
   format "%s %s %s: setup %.1f ps tns %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, slew %d, capacitance %d" \
@@ -96,11 +96,14 @@ set setup_before [violations max]
 set hold_before [violations min]
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set swap [expr {$repair eq "swap" || [env_var_equals ECO_SWAP 1]}]
+# sign-off read a scan input path 2 ps worse in hold than these sessions, so hold is repaired
+# from 5 ps of slack down
+set hold_guard 5
 set wanted [switch $repair {
   swap {expr 1}
   design {expr {$electrical_before}}
   setup {expr {$setup_before + $electrical_before}}
-  hold {expr {$hold_before}}
+  hold {violations min $hold_guard}
   default {expr 0}
 }]
 set wanted [expr {$wanted || $swap}]

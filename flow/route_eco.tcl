@@ -12,8 +12,8 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ECO_SPEF)
 
-proc violations {kind} {
-  llength [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+proc violations {kind {slack_max 0}} {
+  llength [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max $slack_max]
 }
 proc summary {when} {
   format "%s %s %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
@@ -24,7 +24,10 @@ set before [summary before]
 puts $before
 set setup_before [violations max]
 set hold_before [violations min]
-set wanted [expr {$::env(REPAIR) eq "setup" ? $setup_before : $::env(REPAIR) eq "hold" ? $hold_before : 0}]
+# sign-off read port and scan paths up to 2 ps worse in hold than these sessions, so hold is
+# repaired from 5 ps of slack down
+set hold_guard 5
+set wanted [expr {$::env(REPAIR) eq "setup" ? $setup_before : $::env(REPAIR) eq "hold" ? [violations min $hold_guard] : 0}]
 
 set block [ord::get_db_block]
 set changed 0

@@ -122,8 +122,8 @@ $(FLOW_RESULTS)/5_4_routed.odb: $(FLOW_STAMPS)/route.sha256
 
 # the last violations are repaired on the routed database, one mode and one corner a session on
 # the extracted wires, each repair routed incrementally: setup of the functional mode at SS, then
-# hold of capture and functional mode at FF (capture times the shift paths too). A round is
-# repeated once while any session changed the database, and every mode is reported at the end.
+# hold of capture and functional mode at FF and at SS (capture times the shift paths too). A round
+# is repeated once while any session changed the database, and every mode is reported at the end.
 route_eco = ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
   MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc REPAIR=$(4) ECO_STEP=5_4_$(1) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_$(1) CORNERS=$(2)
@@ -138,6 +138,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route_eco.sha256
 	  $(call route_eco,func_setup_$$round,slow,func,setup) || exit 1; \
 	  $(call route_eco,capture_hold_$$round,fast,capture,hold) || exit 1; \
 	  $(call route_eco,func_hold_$$round,fast,func,hold) || exit 1; \
+	  $(call route_eco,capture_hold_slow_$$round,slow,capture,hold) || exit 1; \
+	  $(call route_eco,func_hold_slow_$$round,slow,func,hold) || exit 1; \
 	  grep -qs 'changed 1' $(FLOW_REPORTS)/5_4_*_$$round.summary || break; \
 	done
 	ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route.spef ECO_STEP=5_4_scan_enable \
