@@ -1,0 +1,123 @@
+Late-kit ECO on the closure run's database
+==========================================
+
+The ECO ran on the routed database of the closure run (RTL freeze ``7190163``, flow of
+``b78d90f``), with the scripts of ``c1edc6a``: ``make eco`` with the frozen database taken from a
+copy of that run's results (``ECO_FROZEN_DIR``), six threads. The banned list held 63 cells
+(42 SLVT sequential cells, 21 smallest drives), and the extraction rules were scaled by
+``eco/scale_rcx.tcl``.
+
+What the heavier wires broke
+----------------------------
+
+The frozen database was first timed under the late kit, one mode and one corner a session, on
+its own wires extracted with the scaled rules. Only the functional mode's setup at SS and seven
+slew limits at SS failed. Hold lost up to 3 ps at FF and gained elsewhere.
+
+.. list-table:: Frozen database, closure run, before and after the late kit (ECO sessions)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps), frozen
+     - setup WNS (ps), late kit
+     - hold WNS (ps), late kit
+     - slew violations, late kit
+   * - func, SS
+     - +1.2
+     - -23.6 (TNS -107.7 on 18 endpoints)
+     - +15.2
+     - 7
+   * - func, FF
+     -
+     - +166.8
+     - +7.6
+     - 0
+   * - capture, FF
+     -
+     - +6,477
+     - +7.6
+     - 0
+   * - shift, FF
+     -
+     - +6,576
+     - +10.0
+     - 0
+
+The frozen figure is the closure run's sign-off setup slack. The others are the ECO sessions' own.
+
+Swaps
+-----
+
+.. list-table:: Swaps, from ``make check-eco``
+   :header-rows: 1
+
+   * - banned cell
+     - replacement
+     - instances
+   * - ``BUFx2_ASAP7_75t_R`` (hold buffers)
+     - ``BUFx3_ASAP7_75t_R``
+     - 5,389
+   * - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx3_ASAP7_75t_L``
+     - 2,112
+   * - ``BUFx2_ASAP7_75t_SL``
+     - ``BUFx3_ASAP7_75t_SL``
+     - 15
+   * - ``CKINVDCx5p33_ASAP7_75t_SL``
+     - ``CKINVDCx6p67_ASAP7_75t_SL``
+     - 10
+   * - ``CKINVDCx5p33_ASAP7_75t_L``
+     - ``CKINVDCx6p67_ASAP7_75t_L``
+     - 1
+
+No SLVT sequential cell was in the frozen database, since the flow bars them. BUFx3 is one site
+wider than BUFx2, so legalization moved 7,542 cells by up to 2.8 um.
+
+Routing
+-------
+
+The first trial routed the swaps incrementally (12,821 nets). The router stopped in its third
+iteration with::
+
+   [ERROR DRT-1231] Pin u_order.entry_tag\[805\]$_DFFE_PP_/SE does not have access point
+
+The pin's net had not been touched. The router rips up neighbouring nets near a violation, and a
+moved neighbour had left that pin without an access point. The session that swaps now routes
+every signal net again on the global routes. That took 58 minutes on six threads and ended with
+0 violations (22,287 after the first iteration, 2,450 after the second). Later sessions route
+their few changed nets incrementally, with 0 violations each.
+
+Repair
+------
+
+The first session swapped, sized up 10 drivers over their slew limit on the extracted wires and
+resized 5 cells for setup at SS. Setup at SS went from -23.6 ps to +2.2 ps and then +4.9 ps in
+the second round. Hold at SS came out at -1.0 ps on one endpoint after the full route, which no
+session repaired, since hold was repaired at FF only. Two sessions were then run by hand on the
+routed ECO database, hold in the functional mode at SS (4 cells, hold +15.6 ps), and the ECO was
+finished again.
+These two sessions ran ``eco/repair.tcl`` with the arguments that ``make eco`` gives it, called
+from a shell script rather than from ``make``. Since then (``5f531d7``) ``make eco`` repairs hold at
+SS as well as at FF, in every mode, and repairs any endpoint below a 5 ps guard.
+
+Sign-off of the trial
+---------------------
+
+``signoff run signoff/vcr_eco.toml`` on the trial's database, with the frozen database, the ECO
+database and the scaled rules given by ``-D``, ended SIGNOFF FAIL with 27 checks passed:
+
+* slack: hold -1.1 ps at FF in the shift and capture modes, ``scan_in[11]`` to the scan input of
+  ``u_egress.out_vc[2]``. The ECO sessions read this path at +0.9 ps; the sign-off reading of port
+  and scan hold paths came out about 2 ps worse, which is why the guard above is 5 ps.
+* clocks: clock pin slew 92.9 ps at TT against 60 ps on 14 pins, inherited from the closure run's
+  tree (the frozen database's own row in the pending list).
+* record: the run was not recorded (no ``--record``); ``make signoff`` records it.
+
+The frozen-database comparison, routing, DRC, LVS, electrical, IR drop (1.36%) and the crossings
+passed. The changed share with the swaps was 13.75%, and 0.03% beyond them (3 cells added,
+14 resized beyond the swaps): ``make check-eco`` passed with 0 banned instances and the macros
+unchanged. Power at the workload was 140.6 mW.
+
+A third session on the trial, hold with the 5 ps guard in the capture mode, was stopped by the end
+of the working session before it wrote its database, and was not repeated: the record ECO runs on
+the database of the next flow run.
