@@ -47,7 +47,17 @@ last rule a pass moved one macro to 25.7 ps ahead of its target while improving 
 
 Clock pin slew. Clock drivers whose slowest pin sees more than 65 ps at SS on the placement estimate are
 made one size larger, three rounds (9, 4 and 3 drivers). That was not enough on the routed wires: 12 pins
-are at 83.2 ps at TT, on clones of one clock gate already at ICGx8DC (``signoff/pending``).
+are at 82.9 ps at TT, on clones of one clock gate already at ICGx8DC (``signoff/pending``). Their cause
+was the split: the gate's flops were cut into groups by count alone, and a group of ten spread over up to
+133 um. The tree stage now splits until a group holds at most 16 flops within 30 um, which gave 465 clones
+and no driver needing a larger size in the next run's tree stage::
+
+   post_cts: clock slew round 1, 0 clock drivers made one size larger
+
+On that run's routed database, with its wires extracted by the routed ECO, an STA session at TT (the
+kit's TT Liberty files, the functional constraints, propagated clocks) read the worst of 10,804 clock pins
+at 50.6 ps, on ``u_csr.table_wdata1[5]``, and none over 60 ps. That session is not the command's check, and
+the row stays pending until ``signoff`` reads the same.
 
 Measurement (CR6). ``make check-clock`` keeps the mode's derates, fails on the specification's limits
 (insertion 350 ps, 420 ps through the divider, skew 80 ps over flops and macro pins) and reports the design

@@ -73,6 +73,15 @@ columns stay empty until global and detailed routing have run.
      - 0
      - 0 at routing, 0 judged markers in the deck
      - 17,965
+   * - second full run (routed ECO running)
+     - ``7190163``
+     - routed ECO, first setup session, extracted parasitics (flow's own view)
+     - +1.2
+     - 0.0
+     - +2.1 (capture, FF, before the ECO's hold sessions)
+     - 0
+     - 0 at routing
+     - 17,965
 
 Records
 -------
@@ -88,3 +97,18 @@ Records
   class of the first pass's misses, its cause and fix, with the figures before and after.
 * ``release.rst``: the closure run from an empty build folder through the whole sign-off run.
 * ``vcr_routed.png``: the routed design of the closure run, written by ``make layout-picture-routed``.
+* The second full run (flow of ``7190566``) has only its row above: global routing had no overflow (21.8% of
+  M2 to M7 used), detailed routing ended with 0 violations after seven iterations, and the routed ECO's
+  first session took setup at SS from -5.6 ps on 10 endpoints to +1.2 ps. Its global-route sessions::
+
+     5_1_func_setup_1 slow before: setup -16.5 ps on 70 endpoints, hold -41.5 ps on 517 endpoints
+     5_1_func_setup_1 slow after: setup 15.2 ps on 0 endpoints, hold -41.5 ps on 517 endpoints
+     5_1_capture_hold_1 fast before: setup 6485.9 ps on 0 endpoints, hold -37.8 ps on 1275 endpoints
+     5_1_capture_hold_1 fast after: setup 6486.0 ps on 0 endpoints, hold -24.0 ps on 359 endpoints
+     5_1_shift_hold_1 fast before: setup 6592.6 ps on 0 endpoints, hold 0.9 ps on 0 endpoints
+     5_1_func_hold_1 fast before: setup 180.7 ps on 0 endpoints, hold -25.1 ps on 344 endpoints
+     5_1_func_hold_1 fast after: setup 180.7 ps on 0 endpoints, hold 9.8 ps on 0 endpoints
+     5_1_capture_setup slow before: setup 6266.4 ps on 0 endpoints, hold 8.5 ps on 0 endpoints
+     5_1_shift_setup slow before: setup 6252.4 ps on 0 endpoints, hold 30.1 ps on 0 endpoints
+
+  The global-route sessions put in 4,436 hold buffers (3,208 in capture, 1,228 in the functional mode).

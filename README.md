@@ -23,8 +23,14 @@ with one session a mode and corner, detailed routing, the routed ECO and GDS, an
 `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks, each with its
 spoiled-input run. The verdict was **SIGNOFF OPEN**: 27 checks passed, and `clocks` stays open on one pending row
 (clock pin slew at TT, 82.9 ps against 60 ps on 12 of 9,759 pins). Every own check passed. `runs/release.rst`
-records the run, and two of its stages were resumed by hand there. The late-kit ECO has not yet been run on
-this database.
+records the run, and two of its stages were resumed by hand there. The late-kit ECO was run on this database as
+a trial and failed sign-off (`runs/eco.rst`).
+
+A second run from an empty `build/` with the flow of `7190566` (the tree stage's gate split by spread, and the
+routed ECO's hold repair at SS and below a 5 ps guard) went through synthesis, placement, the clock tree, global
+routing (no overflow) and detailed routing (0 violations), and its routed ECO was still running when this was
+written; `runs/runs.rst` has its figures so far. It has not been signed off, and the table below is the
+closure run's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,13 +57,24 @@ this database.
 
 ## Known weaknesses
 
-- Twelve clock pins exceed the 60 ps slew bar at TT (83.2 ps). They hang on clones of clock gates that the tree
-  stage sized by slew at SS on placement estimates, and the largest gate still misses on the routed wires.
-- The tree stage clones clock gates after the `scan_en` tree exists and hangs each clone on its original's
-  leaf. The routed ECO moves such enables to the nearest leaf; the tree script itself should do that.
-- 5,389 hold buffers. The capture mode times the scan paths, whose flops differ by a gate or a leaf buffer in
-  clock arrival, and the global-route hold repair spent about 1,500 buffers without gain on endpoints whose
-  slack on incremental routes disagreed with its own estimate, before its iterations were capped.
+- In the closure run's database twelve clock pins exceed the 60 ps slew bar at TT (82.9 ps). They hang on
+  clones of clock gates that were split by count alone, so ten flops spread over up to 133 um, and even the
+  largest gate missed on the routed wires. The tree stage now splits each gate's flops until a group holds at
+  most 16 within 30 um (`flow/clock_trunk.tcl`). On the routed database of the run that followed (the flow
+  of `7190566`), an STA session of its own at TT on the extracted wires read the worst of 10,804 clock pins at
+  50.6 ps, none over 60 ps. That is not the command's figure: that run has not been through `signoff` yet,
+  so the pending row stays.
+- In the closure run the clones of a clock gate kept the `scan_en` leaf of the gate they came from, and the
+  routed ECO moved 168 of those enables. The tree stage now gives each gate, once moved to its flops, the
+  nearest leaf itself.
+- 5,389 hold buffers in the closure run. Most of them lift endpoints that already met hold up to the flow's
+  10 ps hold margin. In the run that followed, the capture-mode session at global route found 2,977
+  endpoints under the margin, 1,275 of them failing, and put in 3,208 buffers in 2 h 14 min on 8 threads
+  (one endpoint every 2.7 s, the longest session of the flow). From its 1,400th endpoint on, hold TNS stood
+  at -3,213 ps while the buffers went to endpoints between 0 and 10 ps of slack. 359 scan-input endpoints
+  stayed at -24 ps, which the capture session passed over and the functional session then repaired. The
+  cap in `flow/mode_repair.tcl`, two iterations for each failing endpoint, did not bound the repair, which
+  visits each endpoint under the margin once, and its comment misreads the plateau as buffers without gain.
 - Skew among flops is 55.8 ps at SS on the tree stage, over the design's own 50 ps budget (the specification's
   80 ps over flops and macros holds).
 - Under the type round robin the posted-header compare in the next-entry eligibility (`next_ok` in
@@ -65,8 +82,10 @@ this database.
   mutant survivors are shown there to change no output. The RTL is frozen with it.
 - The clock wires on M5 and M6 have double spacing but the minimum width, because the kit's width table has no
   double width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on M6).
-- The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) has been tried on the first full pass's database only, and
-  that trial failed sign-off (`runs/eco_trial.rst`). It has not been run on the closure database.
+- The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) has been run on the closure database as a trial
+  (`runs/eco.rst`). Its sign-off failed on one scan hold path at FF (-1.1 ps, read +0.9 ps by the ECO's own
+  session) and on the clock slew inherited from the closure database. The ECO now repairs hold below a
+  5 ps guard, at SS as well as FF; that version has not yet been run on a database that passed sign-off.
 
 ## RTL freeze
 
