@@ -56,8 +56,9 @@ and no driver needing a larger size in the next run's tree stage::
 
 On that run's routed database, with its wires extracted by the routed ECO, an STA session at TT (the
 kit's TT Liberty files, the functional constraints, propagated clocks) read the worst of 10,804 clock pins
-at 50.6 ps, on ``u_csr.table_wdata1[5]``, and none over 60 ps. That session is not the command's check, and
-the row stays pending until ``signoff`` reads the same.
+at 50.6 ps, on ``u_csr.table_wdata1[5]``, and none over 60 ps. The sign-off run on that database then
+failed only the pending row itself (``nothing fails under the pending row vcr:clocks:slew/*/TT: remove the
+row``), and the row was removed (``runs/second_run.rst``).
 
 Measurement (CR6). ``make check-clock`` keeps the mode's derates, fails on the specification's limits
 (insertion 350 ps, 420 ps through the divider, skew 80 ps over flops and macro pins) and reports the design

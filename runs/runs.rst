@@ -73,14 +73,14 @@ columns stay empty until global and detailed routing have run.
      - 0
      - 0 at routing, 0 judged markers in the deck
      - 17,965
-   * - second full run (routed ECO running)
+   * - second full run
      - ``7190163``
-     - routed ECO, first setup session, extracted parasitics (flow's own view)
-     - +1.2
-     - 0.0
-     - +2.1 (capture, FF, before the ECO's hold sessions)
+     - GDS and sign-off, extracted parasitics
+     - -44.8
+     - -860
+     - +7.3 (FF)
      - 0
-     - 0 at routing
+     - 0 at routing, 0 judged markers in the deck
      - 17,965
 
 Records
@@ -97,9 +97,10 @@ Records
   class of the first pass's misses, its cause and fix, with the figures before and after.
 * ``release.rst``: the closure run from an empty build folder through the whole sign-off run.
 * ``vcr_routed.png``: the routed design of the closure run, written by ``make layout-picture-routed``.
-* The second full run (flow of ``7190566``) has only its row above: global routing had no overflow (21.8% of
-  M2 to M7 used), detailed routing ended with 0 violations after seven iterations, and the routed ECO's
-  first session took setup at SS from -5.6 ps on 10 endpoints to +1.2 ps. Its global-route sessions::
+* ``second_run.rst``: the second run from an empty build folder through the whole sign-off run (flow of
+  ``7190566``): clock pin slew at TT closed, setup and slew missed on the ``eg_ready`` path after the routed
+  ECO, with the causes. Global routing had no overflow (21.8% of M2 to M7 used). Its global-route
+  sessions::
 
      5_1_func_setup_1 slow before: setup -16.5 ps on 70 endpoints, hold -41.5 ps on 517 endpoints
      5_1_func_setup_1 slow after: setup 15.2 ps on 0 endpoints, hold -41.5 ps on 517 endpoints

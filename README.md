@@ -27,10 +27,14 @@ records the run, and two of its stages were resumed by hand there. The late-kit 
 a trial and failed sign-off (`runs/eco.rst`).
 
 A second run from an empty `build/` with the flow of `7190566` (the tree stage's gate split by spread, and the
-routed ECO's hold repair at SS and below a 5 ps guard) went through synthesis, placement, the clock tree, global
-routing (no overflow) and detailed routing (0 violations), and its routed ECO was still running when this was
-written; `runs/runs.rst` has its figures so far. It has not been signed off, and the table below is the
-closure run's.
+routed ECO's hold repair at SS and below a 5 ps guard), through the same stages and a whole `make signoff`, ended
+**SIGNOFF FAIL** with 25 checks passed (`runs/second_run.rst`). The clock pin slew at TT now passes, so its
+pending row is removed, and hold has more room (+7.3 ps at FF), but setup missed at SS by 44.8 ps on 34 paths
+from `eg_ready`, and 18 pins on the same path exceed the slew limit at FF (331.2 ps against 320 ps). Both come
+from the routed ECO: a capture-mode hold buffer on a path that is setup-critical in the functional mode, and an
+incremental reroute of a 104-load net, after which no session repaired setup. Their fixes are written in that
+record and not yet made. Since `make` builds the second run's flow, that run is what a clean checkout gives now;
+the table below is the closure run's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,10 +64,10 @@ closure run's.
 - In the closure run's database twelve clock pins exceed the 60 ps slew bar at TT (82.9 ps). They hang on
   clones of clock gates that were split by count alone, so ten flops spread over up to 133 um, and even the
   largest gate missed on the routed wires. The tree stage now splits each gate's flops until a group holds at
-  most 16 within 30 um (`flow/clock_trunk.tcl`). On the routed database of the run that followed (the flow
-  of `7190566`), an STA session of its own at TT on the extracted wires read the worst of 10,804 clock pins at
-  50.6 ps, none over 60 ps. That is not the command's figure: that run has not been through `signoff` yet,
-  so the pending row stays.
+  most 16 within 30 um (`flow/clock_trunk.tcl`), and the second run passes the command's TT slew check.
+- The routed ECO's test-mode hold sessions cannot see the functional mode's setup, and its loop stops after
+  two rounds without a last setup session; a net of 104 loads is left as one wire. In the second run these
+  gave -44.8 ps of setup and 331.2 ps of slew on the `eg_ready` path (`runs/second_run.rst`).
 - In the closure run the clones of a clock gate kept the `scan_en` leaf of the gate they came from, and the
   routed ECO moved 168 of those enables. The tree stage now gives each gate, once moved to its flops, the
   nearest leaf itself.
