@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] setup_guard.tcl]
 read_db $::env(ECO_DB)
 
 # one mode and one corner a session, on the wires as extracted. The kit has one RC model, so a
@@ -44,6 +45,10 @@ if {$wanted} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   } else {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000 -verbose
+    # a test mode's hold buffers come out again in front of the functional mode's near-critical pins
+    if {![setup_guard_is_func]} {
+      setup_guard_undo $::env(SETUP_CRITICAL_PINS) $placed
+    }
   }
 
   # only new and resized cells move
@@ -102,6 +107,11 @@ if {$wanted} {
 }
 set after [summary after]
 puts $after
+
+# the functional setup session tells the test modes' hold sessions which pins to keep clear
+if {$::env(REPAIR) eq "setup" && [setup_guard_is_func]} {
+  setup_guard_write $::env(SETUP_CRITICAL_PINS)
+}
 
 # the make loop reads the violations found before repair and whether the database changed
 set report [open $::env(REPORTS_DIR)/$::env(ECO_STEP).summary w]

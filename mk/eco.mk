@@ -21,7 +21,7 @@ ECO_ORFS = BANNED_CELLS=$(ECO_TECH)/banned_cells.txt $(MAKE) --no-print-director
   LAYER_PARASITICS_FILE=$(CURDIR)/eco/layer_rc.tcl RCX_RULES=$(ECO_TECH)/rcx_patterns.rules
 
 ECO_TECH_INPUTS = eco/banned_cells.tcl eco/scale_rcx.tcl
-ECO_INPUTS = eco/repair.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
+ECO_INPUTS = eco/repair.tcl flow/setup_guard.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
   constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
 
 .PHONY: eco eco-tech check-eco check-eco-bad
@@ -50,6 +50,7 @@ $(ECO_STAMPS)/eco.sha256: $(ECO_FROZEN_STAGE) $(ECO_TECH)/banned_cells.txt $(ECO
 
 # $(1) step, $(2) corner, $(3) mode, $(4) design, setup, hold or report, $(5) 1 to swap the banned cells first
 eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
+  SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_setup_critical.pins \
   MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_REPAIR=$(4) ECO_SWAP=$(5) ECO_STEP=eco_$(1) ECO_SETUP_MARGIN=3 ECO_FULL_ROUTE_NETS=5000 \
   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_$(1) CORNERS=$(2)
 
@@ -58,10 +59,12 @@ eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/5_route.
 # hold of capture and functional mode at FF and then at SS (capture times the shift paths too),
 # each routed incrementally and extracted for the next. The first session swaps the banned cells
 # ahead of its repair, on the wires that they had, which saves a routing pass. A second round
-# runs while the first changed anything, and every mode is measured at the end.
+# runs while the first changed anything, and every mode is measured at the end. The capture
+# sessions take out their own hold buffers in front of the functional setup session's near-critical
+# pins (flow/setup_guard.tcl).
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
 	@mkdir -p $(@D) $(ECO_REPORTS)
-	rm -f $(ECO_REPORTS)/eco_*.rpt
+	rm -f $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_setup_critical.pins
 	cp $(ECO_FROZEN_DIR)/6_final.odb $@.new
 	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_route.spef \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=eco_extract

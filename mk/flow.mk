@@ -25,7 +25,7 @@ FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl con
 FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_ROUTE_INPUTS =
-FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
+FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/setup_guard.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_FINISH_INPUTS = flow/final_names.tcl
 
@@ -122,19 +122,23 @@ $(FLOW_RESULTS)/5_4_routed.odb: $(FLOW_STAMPS)/route.sha256
 
 # the last violations are repaired on the routed database, one mode and one corner a session on
 # the extracted wires, each repair routed incrementally: setup of the functional mode at SS, then
-# hold of capture and functional mode at FF and at SS (capture times the shift paths too). A round
-# is repeated once while any session changed the database, and every mode is reported at the end.
+# hold of capture and functional mode at FF and at SS (capture times the shift paths too). The setup
+# session lists the load pins of paths within 50 ps of failing functional setup, and the capture
+# sessions take out their own hold buffers in front of them (flow/setup_guard.tcl). Rounds repeat,
+# up to four, while any session changed the database: with two, a second-round setup session that
+# made the design worse had no session after it. Every mode is reported at the end.
 route_eco = ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/5_route.spef \
+  SETUP_CRITICAL_PINS=$(FLOW_REPORTS)/5_4_setup_critical.pins \
   MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc REPAIR=$(4) ECO_STEP=5_4_$(1) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_$(1) CORNERS=$(2)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route_eco.sha256
-	rm -f $(FLOW_REPORTS)/5_4_*.summary
+	rm -f $(FLOW_REPORTS)/5_4_*.summary $(FLOW_REPORTS)/5_4_setup_critical.pins
 	cp $(FLOW_RESULTS)/5_4_routed.odb $(FLOW_RESULTS)/5_route.odb.new
 	ROUTED_DB=$(FLOW_RESULTS)/5_route.odb.new ROUTED_SPEF=$(FLOW_RESULTS)/5_route.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	mv $(FLOW_RESULTS)/5_route.odb.new $(FLOW_RESULTS)/5_route.odb
-	for round in 1 2; do \
+	for round in 1 2 3 4; do \
 	  $(call route_eco,func_setup_$$round,slow,func,setup) || exit 1; \
 	  $(call route_eco,capture_hold_$$round,fast,capture,hold) || exit 1; \
 	  $(call route_eco,func_hold_$$round,fast,func,hold) || exit 1; \

@@ -79,12 +79,17 @@ routed ECO (``5_4_routed.odb`` with its extraction) and after it:
   882.3 ps to 948.1 ps. The extraction after that route read -46.2 ps, and no session followed to repair it,
   since the loop stops after two rounds.
 
-Fixes for the next run, each at its cause, not yet made or tried:
+Fixes for the next run, each at its cause:
 
-* A net of 104 loads over that area is one wire whose far end depends on how the router lays it; the
-  repair should give such a net a buffer tree (a fanout limit in the flow's design repair).
-* Hold repair in a test mode must not delay paths that are setup-critical in the functional mode: the
-  capture session should leave the pins of functional paths with little setup slack alone, or all modes
-  should be timed together in the repair.
-* The routed ECO should end with a functional setup and design-rule session on the final extraction, and
-  repeat while one fails, rather than stop after two rounds.
+* Made, tried on one session, not yet in a full run: the functional setup session of the routed ECO (and of
+  the late-kit ECO) lists the load pins of the worst path to every endpoint within 50 ps of failing setup,
+  and a test mode's hold session takes out again each of its own buffers that feeds a listed pin
+  (``flow/setup_guard.tcl``). Marking the listed nets dont-touch was tried first, on a copy of this run's
+  routed ECO database in a capture session at FF, and did not stop the repair: it still put buffers in front
+  of 8 listed pins, among them ``hold11259/A`` on the ``eg_ready`` path. With the buffers taken out instead,
+  the same kind of session (hold margin 25 ps, to make it insert some) put in 12 buffers, took 6 out again,
+  left none in front of a listed pin, and legalized and closed its incremental global route.
+* Made, not yet run: the routed ECO's rounds repeat up to four times, not two, while any session changed the
+  database, so a setup session that makes the design worse is followed by another.
+* Not yet made: a net of 104 loads over that area is one wire whose far end depends on how the router lays
+  it; the design repair should give such a net a buffer tree (a fanout limit).

@@ -32,8 +32,8 @@ routed ECO's hold repair at SS and below a 5 ps guard), through the same stages 
 pending row is removed, and hold has more room (+7.3 ps at FF), but setup missed at SS by 44.8 ps on 34 paths
 from `eg_ready`, and 18 pins on the same path exceed the slew limit at FF (331.2 ps against 320 ps). Both come
 from the routed ECO: a capture-mode hold buffer on a path that is setup-critical in the functional mode, and an
-incremental reroute of a 104-load net, after which no session repaired setup. Their fixes are written in that
-record and not yet made. Since `make` builds the second run's flow, that run is what a clean checkout gives now;
+incremental reroute of a 104-load net, after which no session repaired setup. Two of the three fixes written
+in that record are made in the scripts since that run and have not been through a full run. Since `make` builds the second run's flow, that run is what a clean checkout gives now;
 the table below is the closure run's.
 
 | target | specification | measured | run |
@@ -65,9 +65,11 @@ the table below is the closure run's.
   clones of clock gates that were split by count alone, so ten flops spread over up to 133 um, and even the
   largest gate missed on the routed wires. The tree stage now splits each gate's flops until a group holds at
   most 16 within 30 um (`flow/clock_trunk.tcl`), and the second run passes the command's TT slew check.
-- The routed ECO's test-mode hold sessions cannot see the functional mode's setup, and its loop stops after
-  two rounds without a last setup session; a net of 104 loads is left as one wire. In the second run these
-  gave -44.8 ps of setup and 331.2 ps of slew on the `eg_ready` path (`runs/second_run.rst`).
+- The routed ECO's test-mode hold sessions could not see the functional mode's setup, its loop stopped after
+  two rounds, and a net of 104 loads is left as one wire. In the second run these gave -44.8 ps of setup and
+  331.2 ps of slew on the `eg_ready` path (`runs/second_run.rst`). The first two are fixed in the scripts
+  (`flow/setup_guard.tcl`, up to four rounds), tried on one session only and not yet in a full run; the
+  third is not fixed.
 - In the closure run the clones of a clock gate kept the `scan_en` leaf of the gate they came from, and the
   routed ECO moved 168 of those enables. The tree stage now gives each gate, once moved to its flops, the
   nearest leaf itself.
