@@ -33,8 +33,8 @@ pending row is removed, and hold has more room (+7.3 ps at FF), but setup missed
 from `eg_ready`, and 18 pins on the same path exceed the slew limit at FF (331.2 ps against 320 ps). Both come
 from the routed ECO: a capture-mode hold buffer on a path that is setup-critical in the functional mode, and an
 incremental reroute of a 104-load net, after which no session repaired setup. Two of the three fixes written
-in that record are made in the scripts since that run and have not been through a full run. Since `make` builds the second run's flow, that run is what a clean checkout gives now;
-the table below is the closure run's.
+in that record are now in the scripts, so a clean checkout builds a flow that no full run has been through
+yet. The table below is the closure run's.
 
 | target | specification | measured | run |
 |---|---|---|---|
