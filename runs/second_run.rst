@@ -93,3 +93,21 @@ Fixes for the next run, each at its cause:
   database, so a setup session that makes the design worse is followed by another.
 * Not yet made: a net of 104 loads over that area is one wire whose far end depends on how the router lays
   it; the design repair should give such a net a buffer tree (a fanout limit).
+
+Routed ECO again with the guard
+-------------------------------
+
+With ``flow/setup_guard.tcl`` and up to four rounds, the routed ECO stage alone was run again on this run's
+routed database (``make route``; the stages before it were unchanged). Its sessions, on the extracted wires::
+
+   5_4_func_setup_1 slow after: setup 1.2 ps on 0 endpoints, hold 3.3 ps on 0 endpoints
+   5_4_capture_hold_1 fast before: setup 6604.0 ps on 0 endpoints, hold 2.1 ps on 0 endpoints
+   setup_guard: 1 buffers taken out again in front of the functional mode's near-critical pins
+   5_4_capture_hold_1 fast after: setup 6604.0 ps on 0 endpoints, hold 5.2 ps on 0 endpoints
+   5_4_func_slow slow after: setup 1.2 ps on 0 endpoints, hold 17.9 ps on 0 endpoints
+   5_4_func_fast fast after: setup 172.0 ps on 0 endpoints, hold 7.3 ps on 0 endpoints
+   5_4_capture_fast fast after: setup 6604.0 ps on 0 endpoints, hold 5.2 ps on 0 endpoints
+   5_4_shift_fast fast after: setup 6595.0 ps on 0 endpoints, hold 10.1 ps on 0 endpoints
+
+Every mode met at SS and FF in the flow's own view, with two rounds. Fill, GDS and sign-off were not run on
+this database, so these are not the command's figures; the pending rows stay until they are.
