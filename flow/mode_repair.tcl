@@ -13,9 +13,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-proc violations {kind} {
+proc violations {kind {slack_max 0}} {
   set count 0
-  foreach path [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max $slack_max] {
     incr count
   }
   return $count
@@ -47,11 +47,24 @@ switch $::env(REPAIR) {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   }
   hold {
-    # an endpoint whose slack on the incremental routes disagrees with the repair's own estimate
-    # makes the repair insert buffers with no gain, so its iterations are capped at two for each
-    # failing endpoint. The routed ECO mends what is left on extracted wires.
+    # the bulk is repaired on placement estimates, since on the incremental global routes every
+    # buffer reroutes its nets first (2.7 s a buffer, 2 h 14 min for the capture session). The
+    # estimates read hold up to 11 ps better than the routes, so what is left below the margin
+    # is repaired again on the routes, with its iterations capped at two for each such endpoint:
+    # an endpoint whose slack on the routes disagrees with the repair's own estimate makes the
+    # repair insert buffers with no gain. The routed ECO mends the rest on extracted wires.
     if {$hold_before} {
-      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations [expr {2 * $hold_before + 200}] -verbose
+      estimate_parasitics -placement
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set hold_left [violations min $::env(HOLD_SLACK_MARGIN)]
+      puts "mode_repair: $hold_left endpoints below the hold margin on the routes after the first pass"
+      global_route -start_incremental
+      if {$hold_left} {
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations [expr {2 * $hold_left + 200}] -verbose
+      }
     }
   }
   report {}

@@ -73,14 +73,15 @@ yet. The table below is the closure run's.
 - In the closure run the clones of a clock gate kept the `scan_en` leaf of the gate they came from, and the
   routed ECO moved 168 of those enables. The tree stage now gives each gate, once moved to its flops, the
   nearest leaf itself.
-- 5,389 hold buffers in the closure run. Most of them lift endpoints that already met hold up to the flow's
-  10 ps hold margin. In the run that followed, the capture-mode session at global route found 2,977
-  endpoints under the margin, 1,275 of them failing, and put in 3,208 buffers in 2 h 14 min on 8 threads
-  (one endpoint every 2.7 s, the longest session of the flow). From its 1,400th endpoint on, hold TNS stood
-  at -3,213 ps while the buffers went to endpoints between 0 and 10 ps of slack. 359 scan-input endpoints
-  stayed at -24 ps, which the capture session passed over and the functional session then repaired. The
-  cap in `flow/mode_repair.tcl`, two iterations for each failing endpoint, did not bound the repair, which
-  visits each endpoint under the margin once, and its comment misreads the plateau as buffers without gain.
+- Hold buffers. The closure run's final database held 5,389, most of them lifting endpoints that already met
+  hold up to the flow's 10 ps margin. In the second run the capture-mode session at global route took
+  2 h 14 min on 8 threads for 3,208 buffers, since on the incremental global routes every buffer reroutes its
+  nets before the next one is chosen (one endpoint every 2.7 s). The global-route hold sessions now repair on
+  placement estimates first and then, on the routes, only what is left under the margin: in the third run
+  the capture session found 3,088 endpoints under the margin, put in 4,232 buffers on the estimates, then
+  444 more for the 441 endpoints that the routes still read under it, and the whole global-route stage took
+  28 minutes. The price is about 1,500 more buffers than the old session put in, because the old one stopped
+  at its iteration cap before lifting every endpoint to the margin.
 - Skew among flops is 55.8 ps at SS on the tree stage, over the design's own 50 ps budget (the specification's
   80 ps over flops and macros holds).
 - Under the type round robin the posted-header compare in the next-entry eligibility (`next_ok` in
