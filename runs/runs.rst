@@ -82,6 +82,15 @@ columns stay empty until global and detailed routing have run.
      - 0
      - 0 at routing, 0 judged markers in the deck
      - 17,965
+   * - third full run
+     - ``7190163``
+     - GDS and sign-off, extracted parasitics
+     - +2.6
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 at routing, 0 judged markers in the deck
+     - 17,965
 
 Records
 -------
@@ -96,7 +105,7 @@ Records
 * ``closure_power_grid.rst``, ``closure_clock_tree.rst``, ``closure_scan.rst``, ``closure_timing.rst``: each
   class of the first pass's misses, its cause and fix, with the figures before and after.
 * ``release.rst``: the closure run from an empty build folder through the whole sign-off run.
-* ``vcr_routed.png``: the routed design of the closure run, written by ``make layout-picture-routed``.
+* ``vcr_routed.png``: the routed design of the last full run, written by ``make layout-picture-routed``.
 * ``second_run.rst``: the second run from an empty build folder through the whole sign-off run (flow of
   ``7190566``): clock pin slew at TT closed, setup and slew missed on the ``eg_ready`` path after the routed
   ECO, with the causes. Global routing had no overflow (21.8% of M2 to M7 used). Its global-route
@@ -113,3 +122,7 @@ Records
      5_1_shift_setup slow before: setup 6252.4 ps on 0 endpoints, hold 30.1 ps on 0 endpoints
 
   The global-route sessions put in 4,436 hold buffers (3,208 in capture, 1,228 in the functional mode).
+* ``third_run.rst``: the third run from an empty build folder (flow of ``fe9a363``), with the global-route
+  hold sessions on placement estimates first: the whole flow in 4 h 8 min, and SIGNOFF PASS once the two
+  pending rows that no longer failed were removed. Global routing had no overflow (21.8% of M2 to M7 used).
+  ``vcr_routed.png`` now shows this run's routed design.

@@ -11,88 +11,76 @@ scheduler under per-VC credits. An AXI4-Lite slave loads the tables. The block i
 
 ![routed design](runs/vcr_routed.png)
 
-The picture shows the routed design of this release: twelve table banks in two rows in the west, nine queue
-macros continuing the rows east, the placed logic in the central band (fill, taps and decaps left out), and the
-clock wires on M5 and M6 in orange, with the trunk rising from the `clk` pin at the middle of the south edge.
+The picture shows the routed design of the third full run: twelve table banks in two rows in the west, nine
+queue macros continuing the rows east, the placed logic in the central band (fill, taps and decaps left out),
+and the clock wires on M5 and M6 in orange, with the trunk rising from the `clk` pin at the middle of the south
+edge.
 
 ## Status
 
-The design is **not signed off**. The closure run (RTL freeze at `7190163`, `POSTED_DEPTH` 14, flow of the commit
-that brings this table) went from an empty `build/` through synthesis, placement, the clock tree, global routing
-with one session a mode and corner, detailed routing, the routed ECO and GDS, and then through a whole
-`signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks, each with its
-spoiled-input run. The verdict was **SIGNOFF OPEN**: 27 checks passed, and `clocks` stays open on one pending row
-(clock pin slew at TT, 82.9 ps against 60 ps on 12 of 9,759 pins). Every own check passed. `runs/release.rst`
-records the run, and two of its stages were resumed by hand there. The late-kit ECO was run on this database as
-a trial and failed sign-off (`runs/eco.rst`).
-
-A second run from an empty `build/` with the flow of `7190566` (the tree stage's gate split by spread, and the
-routed ECO's hold repair at SS and below a 5 ps guard), through the same stages and a whole `make signoff`, ended
-**SIGNOFF FAIL** with 25 checks passed (`runs/second_run.rst`). The clock pin slew at TT now passes, so its
-pending row is removed, and hold has more room (+7.3 ps at FF), but setup missed at SS by 44.8 ps on 34 paths
-from `eg_ready`, and 18 pins on the same path exceed the slew limit at FF (331.2 ps against 320 ps). Both come
-from the routed ECO: a capture-mode hold buffer on a path that is setup-critical in the functional mode, and an
-incremental reroute of a 104-load net, after which no session repaired setup. Two of the three fixes written
-in that record are now in the scripts, so a clean checkout builds a flow that no full run has been through
-yet. The table below is the closure run's.
+The block `vcr` is **signed off**, and the late-kit ECO is not. The third full run (RTL freeze at `7190163`,
+`POSTED_DEPTH` 14, flow of `fe9a363`) went from an empty `build/` through `make signoff`: synthesis, placement,
+the clock tree, global routing with one session a mode and corner, detailed routing, the routed ECO and GDS,
+then `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks, each with
+its spoiled-input run. That run failed only on the two pending rows of the second run, because nothing failed
+under them any more. With the rows removed and `signoff/pending` empty, `signoff run signoff/vcr.toml --record`
+on the same database gave **SIGNOFF PASS**, and every own check passed (`runs/third_run.rst`). The late-kit
+ECO ran beside the sign-off and had not been signed off when this table was written (`runs/eco.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941.176 ps, WNS >= 0 | +1.2 ps (func, an ingress port path; extracted parasitics, 5% OCV, 10% macro derate, 28 ps uncertainty); the flow's own routed figure +1.5 ps | closure run, `signoff` slack |
-| hold, every mode, SS and FF | >= 0 | +4.6 ps (func at FF), +4.7 ps (capture and shift at FF), +10.9 ps or more at SS | closure run, `signoff` slack |
-| setup in shift and capture | 10 ns | +6,258 ps or more | closure run, `signoff` slack |
-| clock insertion to flops and macro pins, SS, with OCV | <= 350 ps | 330.3 ps to core flops (mean 306.0), 303.0 ps to macro clock pins | closure run, `make check-clock` on the extracted design |
-| insertion through the divider, SS | <= 420 ps | 319.2 ps to control flops (mean 305.4), divider clock pin at 37.6 ps | as above |
-| skew over flops and macro pins, SS and FF | <= 80 ps | 64.8 ps at SS, 47.6 ps at FF; design budgets: macro advance 10.9 ps (30), skew among flops 53.9 ps at SS (50, over) and 38.4 ps at FF | as above |
-| clock pin slew at TT | <= 60 ps (the command's bar for ASAP7) | 83.2 ps on 12 of 9,759 clock pins (missed, pending) | closure run, `signoff` clocks |
+| core clock, setup at SS | 941.176 ps, WNS >= 0 | +2.6 ps (func, `eg_ready` into the egress header register; extracted parasitics, 5% OCV, 10% macro derate, 28 ps uncertainty); the flow's own routed figure +0.3 ps | third run, `signoff` slack |
+| hold, every mode, SS and FF | >= 0 | +7.4 ps (func at FF), +9.9 ps (capture and shift at FF), +16.2 ps or more at SS | third run, `signoff` slack |
+| setup in shift and capture | 10 ns | +6,274 ps or more | third run, `signoff` slack |
+| clock insertion to flops and macro pins, SS, with OCV | <= 350 ps | 328.4 ps to core flops (mean 303.9), 294.1 ps to macro clock pins | third run, `make check-clock` on the extracted design |
+| insertion through the divider, SS | <= 420 ps | 311.4 ps to control flops (mean 303.8), divider clock pin at 38.3 ps | as above |
+| skew over flops and macro pins, SS and FF | <= 80 ps | 62.7 ps at SS, 47.5 ps at FF; design budgets: macro advance 8.7 ps (30), skew among flops 54.0 ps at SS (50, over) and 41.3 ps at FF | as above |
+| clock pin slew at TT | <= 60 ps (the command's bar for ASAP7) | met on every clock pin | third run, `signoff` clocks |
 | throughput | >= 1,060 Mheaders/s | 1,062.5 (5,000 headers in 5,000 cycles) | `signoff` bench, test=workload |
 | idle latency, accept to `eg_valid` | <= 10 cycles | 8 (non-posted, completion), 7 (posted) | test=latency |
-| standard cells | about 48,000 placed (size check's ceiling 96,000) | 48,412 at synthesis, 48,383 placed, 49,477 with the tree, 54,870 in the final database (5,389 hold buffers) | `make cell-counts` |
-| SLVT share | <= 35% | 13.1% (7,211 of 54,870), no SLVT sequential cell | `make check-threshold` on the final database |
+| standard cells | about 48,000 placed (size check's ceiling 96,000) | 48,412 at synthesis, 48,383 placed, 49,887 with the tree, 54,831 in the final database (4,939 hold buffers) | third run, `make cell-counts` |
+| SLVT share | <= 35% | 13.1% (7,206 of 54,831), no SLVT sequential cell | third run, `make check-threshold` on the final database |
 | outline | 1.6:1 at 53% +- 1 entering placement | core 239.76 x 149.85 um (1.600) in a 244.08 x 154.17 um die; 52.7% entering placement (50.6% at synthesis) | `make check-outline` |
-| scan | 16 chains within one flop | 16 chains of 609 and 610 flops | `make check-scan` |
-| static IR drop | 2% per rail | 1.33% on VDD (9.3 mV), 1.36% on VSS (9.5 mV) | closure run, `signoff` ir |
-| DRC, LVS, antennas | no class beyond a stock block's | 0 markers in judged rules on the 80 windows the deck ran; LVS passes (metal traced to cell pins; the kit has no LVS deck); 0 router and 0 antenna violations | closure run, `signoff` drc, lvs, routing |
-| electrical | Liberty and SDC limits | met in every mode and corner, every port buffered | closure run, `signoff` electrical |
-| bench on RTL and netlists | every run passes | 24 of 24 runs on the synthesized and the final netlist | `signoff` bench, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | `signoff` mutants |
-| coverage | 90% lines and branches | 100% and 100%, nothing uncovered but one listed exclusion | `signoff` coverage |
-| power, sustained workload | (reported) | 139.7 mW at TT (116.8 mW of it the macros' stated figures) | `signoff` power |
+| scan | 16 chains within one flop | 16 chains of 609 and 610 flops, 9,759 flops shifted | third run, `make check-scan` |
+| static IR drop | 2% per rail | 1.33% on VDD (9.3 mV), 1.35% on VSS (9.5 mV) | third run, `signoff` ir |
+| DRC, LVS, antennas | no class beyond a stock block's | 0 markers in judged rules on the 80 windows the deck ran; LVS passes (metal traced to cell pins; the kit has no LVS deck); 0 router and 0 antenna violations | third run, `signoff` drc, lvs, routing |
+| electrical | Liberty and SDC limits | met in every mode and corner, every port buffered | third run, `signoff` electrical |
+| bench on RTL and netlists | every run passes | 24 of 24 runs on the synthesized and the final netlist | third run, `signoff` bench, gatesim |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | third run, `signoff` mutants |
+| coverage | 90% lines and branches | 100% and 100%, nothing uncovered but one listed exclusion | third run, `signoff` coverage |
+| power, sustained workload | (reported) | 140.7 mW at TT (116.8 mW of it the macros' stated figures, so an estimate) | third run, `signoff` power |
 
 ## Known weaknesses
 
-- In the closure run's database twelve clock pins exceed the 60 ps slew bar at TT (82.9 ps). They hang on
-  clones of clock gates that were split by count alone, so ten flops spread over up to 133 um, and even the
-  largest gate missed on the routed wires. The tree stage now splits each gate's flops until a group holds at
-  most 16 within 30 um (`flow/clock_trunk.tcl`), and the second run passes the command's TT slew check.
-- The routed ECO's test-mode hold sessions could not see the functional mode's setup, its loop stopped after
-  two rounds, and a net of 104 loads is left as one wire. In the second run these gave -44.8 ps of setup and
-  331.2 ps of slew on the `eg_ready` path (`runs/second_run.rst`). The first two are fixed in the scripts
-  (`flow/setup_guard.tcl`, up to four rounds), tried on one session only and not yet in a full run; the
-  third is not fixed.
-- In the closure run the clones of a clock gate kept the `scan_en` leaf of the gate they came from, and the
-  routed ECO moved 168 of those enables. The tree stage now gives each gate, once moved to its flops, the
-  nearest leaf itself.
-- Hold buffers. The closure run's final database held 5,389, most of them lifting endpoints that already met
-  hold up to the flow's 10 ps margin. In the second run the capture-mode session at global route took
-  2 h 14 min on 8 threads for 3,208 buffers, since on the incremental global routes every buffer reroutes its
-  nets before the next one is chosen (one endpoint every 2.7 s). The global-route hold sessions now repair on
-  placement estimates first and then, on the routes, only what is left under the margin: in the third run
-  the capture session found 3,088 endpoints under the margin, put in 4,232 buffers on the estimates, then
-  444 more for the 441 endpoints that the routes still read under it, and the whole global-route stage took
-  28 minutes. The price is about 1,500 more buffers than the old session put in, because the old one stopped
-  at its iteration cap before lifting every endpoint to the margin.
-- Skew among flops is 55.8 ps at SS on the tree stage, over the design's own 50 ps budget (the specification's
-  80 ps over flops and macros holds).
+- Setup at SS has 2.6 ps of margin, on the `eg_ready` input path. That path still carries a hold buffer that
+  the capture-mode session put in at global route (`hold10794`), which that session cannot see is
+  setup-critical in the functional mode; the routed ECO's setup guard covers only its own sessions. The same
+  port drives a net of 104 loads from one BUFx24 (`place7316`), which the design repair leaves as one wire, as
+  it has no fanout limit. In the second run a reroute of that net gave 331.2 ps of slew and -44.8 ps of
+  setup (`runs/second_run.rst`); in the third it has 173 ps of setup margin at FF and meets the slew limit.
+- Hold buffers. The final database holds 4,939, most of them lifting endpoints that already met hold up to the
+  flow's 10 ps margin. In the second run the capture-mode session at global route took 2 h 14 min on 8
+  threads for 3,208 buffers, since on the incremental global routes every buffer reroutes its nets before the
+  next one is chosen (one endpoint every 2.7 s). The global-route hold sessions now repair on placement
+  estimates first and then, on the routes, only what is left under the margin: in the third run the
+  capture session put in 4,232 buffers on the estimates and 444 on the routes, the functional session then
+  found nothing to repair, and the whole global-route stage took 35 minutes. The global-route sessions put
+  in 4,676 buffers, against 4,436 in the second run.
+- The router stops with DRT-1231 (no access point) on pins that an incremental route did not touch. The
+  routed ECO then routes that instance's nets again and repeats the route, which in the third run cost two
+  extra router passes, about an hour of the routed ECO's 1 h 58 min. The whole flow took 4 h 8 min on eight
+  threads, and `make signoff` with the late-kit ECO takes about seven hours.
+- Skew among flops is 54.0 ps at SS after routing, over the design's own 50 ps budget (the specification's
+  80 ps over flops and macros holds, at 62.7 ps).
 - Under the type round robin the posted-header compare in the next-entry eligibility (`next_ok` in
   `rtl/vcr_order.sv`) never decides a grant, so it serves no output (design review, "Mutant survivors"). Both
   mutant survivors are shown there to change no output. The RTL is frozen with it.
 - The clock wires on M5 and M6 have double spacing but the minimum width, because the kit's width table has no
   double width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on M6).
-- The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) has been run on the closure database as a trial
-  (`runs/eco.rst`). Its sign-off failed on one scan hold path at FF (-1.1 ps, read +0.9 ps by the ECO's own
-  session) and on the clock slew inherited from the closure database. The ECO now repairs hold below a
-  5 ps guard, at SS as well as FF; that version has not yet been run on a database that passed sign-off.
+- The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) was run on the closure database as a trial
+  (`runs/eco.rst`), and its sign-off failed on one scan hold path at FF (-1.1 ps) and on the clock slew
+  inherited from that database. It now repairs hold below a 5 ps guard, at SS as well as FF, with the setup
+  guard. Its run on the third run's signed-off database is recorded in `runs/eco.rst` once it ends.
 
 ## RTL freeze
 
