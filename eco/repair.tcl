@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. flow setup_guard.tcl]
+source [file join [file dirname [info script]] .. flow access_point.tcl]
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set step $::env(ECO_STEP)
@@ -209,11 +210,10 @@ if {$wanted} {
   global_route -end_incremental
   puts $report "$changed cells added, resized or moved, [dict size $touched] nets routed again"
 
-  # the router stops with DRT-1231 when it finds no access point on the pin of a net that was not
-  # routed again, which moved neighbours can cause, and names the pin in the log only. The swaps
-  # move thousands of cells, so then every signal wire is taken out and the design is routed anew
-  # on its guides. After a smaller change the stopping pin's instance has its nets routed again,
-  # and the design is routed anew only if that fails five times.
+  # the swaps move thousands of cells, and the router then stops with DRT-1231 on pins that it was
+  # not asked to route, so every signal wire is taken out and the design is routed anew on its
+  # guides. After a smaller change a DRT-1231 stop routes the stopping pin's instance again, and
+  # the design is routed anew only if that fails five times.
   set route_args [list -output_drc $::env(REPORTS_DIR)/${step}_drc.rpt -verbose 1]
   if {[dict size $touched] > $::env(ECO_FULL_ROUTE_NETS)} {
     puts $report "more than $::env(ECO_FULL_ROUTE_NETS) nets touched: every signal net routed again"
@@ -226,29 +226,15 @@ if {$wanted} {
         error $message
       }
       incr attempts
-      set log [open [file join $::env(LOG_DIR) $step.log]]
-      set inst NULL
-      foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-        set inst_name [regsub {/[^/]+$} $pin_name ""]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ ""} $inst_name]]
-        }
-      }
-      close $log
+      set inst [access_point_failure $block [file join $::env(LOG_DIR) $step.log]]
       if {$attempts > 5 || $inst eq "NULL"} {
         puts $report "no access point after $attempts attempts: every signal net routed again"
         remove_signal_wires
         detailed_route {*}$route_args
         break
       }
-      puts $report "no access point on $pin_name: the nets of [$inst getName] routed again"
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
+      puts $report "no access point on a pin of [$inst getName]: its nets routed again"
+      remove_instance_wires $inst
     }
   }
   filler_placement $::env(FILL_CELLS)

@@ -21,7 +21,7 @@ ECO_ORFS = BANNED_CELLS=$(ECO_TECH)/banned_cells.txt $(MAKE) --no-print-director
   LAYER_PARASITICS_FILE=$(CURDIR)/eco/layer_rc.tcl RCX_RULES=$(ECO_TECH)/rcx_patterns.rules
 
 ECO_TECH_INPUTS = eco/banned_cells.tcl eco/scale_rcx.tcl
-ECO_INPUTS = eco/repair.tcl flow/setup_guard.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
+ECO_INPUTS = eco/repair.tcl flow/setup_guard.tcl flow/access_point.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
   constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
 
 .PHONY: eco eco-tech check-eco check-eco-bad

@@ -1,0 +1,26 @@
+# the router stops with DRT-1231 when it finds no access point on the pin of a net that it was not
+# asked to route, and names the pin in the log only. The instance of the last such pin, or NULL.
+proc access_point_failure {block log_file} {
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set inst NULL
+  foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst_name [regsub {/[^/]+$} $pin_name ""]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+  }
+  return $inst
+}
+
+# every wire of the instance's signal nets, so that the router gives its pins access points again
+proc remove_instance_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
