@@ -121,3 +121,21 @@ unchanged. Power at the workload was 140.6 mW.
 A third session on the trial, hold with the 5 ps guard in the capture mode, was stopped by the end
 of the working session before it wrote its database, and was not repeated: the record ECO runs on
 the database of the next flow run.
+
+On the third run's database
+---------------------------
+
+``make signoff`` started the ECO on the third run's signed-off database beside its sign-off, on six
+threads. The frozen database, timed under the late kit on its own wires extracted with the scaled
+rules, failed only the functional mode's setup at SS and three slew limits at SS::
+
+   eco_frozen_func_slow slow before: setup -19.2 ps tns -422.9 ps on 88 endpoints, hold 23.2 ps on 0 endpoints, slew 3, capacitance 0
+   eco_frozen_func_fast fast before: setup 166.5 ps tns 0.0 ps on 0 endpoints, hold 6.4 ps on 0 endpoints, slew 0, capacitance 0
+   eco_frozen_capture_fast fast before: setup 6491.0 ps tns 0.0 ps on 0 endpoints, hold 9.5 ps on 0 endpoints, slew 0, capacitance 0
+   eco_frozen_shift_fast fast before: setup 6583.8 ps tns 0.0 ps on 0 endpoints, hold 10.1 ps on 0 endpoints, slew 0, capacitance 0
+
+The first repair session (swaps, slew and setup at SS) was routing every signal net anew when the
+working session ended, after three router iterations (21,989, 2,390 and 1,503 violations), and the
+ECO was stopped there. It wrote no database, so nothing of it was signed off, and the ECO remains
+to be run for the record. From an empty build folder the flow takes about four hours and the ECO
+about two and a half, with its full reroute alone about an hour on six threads.

@@ -3,7 +3,8 @@ Third full run
 
 The frozen RTL (``7190163``) with the flow of ``fe9a363`` was taken from an empty build folder on eight
 threads: every flow stage, then ``make signoff``, which ran ``signoff run signoff/vcr.toml`` with every check,
-mode and corner (``--record``), the project's own checks and, beside them, the late-kit ECO. The flow
+mode and corner (``--record``), the project's own checks and, beside them, the late-kit ECO, which was
+stopped in its first repair session when the working session ended (``eco.rst``). The flow
 differs from the second run's in three places: the global-route hold sessions repair on placement
 estimates first (``0957b38``), the routed ECO routes again the instance at which the router stops with
 DRT-1231 (``83e1fff``), and the routed ECO carries the setup guard and up to four rounds (``79dd7fe``).

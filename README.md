@@ -25,7 +25,8 @@ then `signoff run signoff/vcr.toml` with every check, mode and corner, and the p
 its spoiled-input run. That run failed only on the two pending rows of the second run, because nothing failed
 under them any more. With the rows removed and `signoff/pending` empty, `signoff run signoff/vcr.toml --record`
 on the same database gave **SIGNOFF PASS**, and every own check passed (`runs/third_run.rst`). The late-kit
-ECO ran beside the sign-off and had not been signed off when this table was written (`runs/eco.rst`).
+ECO ran beside the sign-off and was stopped in its first repair session, so it is not signed off
+(`runs/eco.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,7 +81,9 @@ ECO ran beside the sign-off and had not been signed off when this table was writ
 - The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) was run on the closure database as a trial
   (`runs/eco.rst`), and its sign-off failed on one scan hold path at FF (-1.1 ps) and on the clock slew
   inherited from that database. It now repairs hold below a 5 ps guard, at SS as well as FF, with the setup
-  guard. Its run on the third run's signed-off database is recorded in `runs/eco.rst` once it ends.
+  guard. On the third run's signed-off database it was stopped during its first repair session's full
+  reroute, when the working session ended, so the ECO database is not signed off and release 1.0 is not
+  declared. The late kit took that database to -19.2 ps of setup at SS on 88 endpoints before repair.
 
 ## RTL freeze
 
