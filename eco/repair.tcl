@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. flow setup_guard.tcl]
-source [file join [file dirname [info script]] .. flow access_point.tcl]
+source [file join [file dirname [info script]] access_point.tcl]
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set step $::env(ECO_STEP)

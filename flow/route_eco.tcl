@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] setup_guard.tcl]
-source [file join [file dirname [info script]] access_point.tcl]
 read_db $::env(ECO_DB)
 
 # one mode and one corner a session, on the wires as extracted. The kit has one RC model, so a
@@ -94,14 +93,25 @@ if {$wanted} {
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  # a DRT-1231 stop routes the stopping pin's instance again, and a full reroute is the last resort
+  # the router stops with DRT-1231 when it finds no access point on the pin of a net that was not
+  # routed again, which a moved neighbour can cause. The error names the pin in the log only. Its
+  # instance then has all its nets routed again, and a full reroute is the last resort.
   set attempts 0
   while {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
     incr attempts
-    set inst [access_point_failure $block [file join $::env(LOG_DIR) $::env(ECO_STEP).log]]
+    set log [open [file join $::env(LOG_DIR) $::env(ECO_STEP).log]]
+    set inst NULL
+    foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      set inst_name [regsub {/[^/]+$} $pin_name ""]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+    }
+    close $log
     if {$attempts > 5 || $inst eq "NULL"} {
       puts "route_eco: no access point after $attempts attempts, every signal net routed again"
       foreach net [$block getNets] {
@@ -112,8 +122,13 @@ if {$wanted} {
       detailed_route {*}$route_args
       break
     }
-    puts "route_eco: no access point on a pin of [$inst getName], its nets routed again"
-    remove_instance_wires $inst
+    puts "route_eco: no access point on $pin_name, the nets of [$inst getName] routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -8,8 +8,9 @@ ECO_STAMPS := $(ECO_WORK)/stamps
 # with ECO_FROZEN_DIR=... ECO_FROZEN_STAGE= (nothing is then built).
 ECO_FROZEN_DIR ?= $(abspath $(BUILD))/flow/results/asap7/$(DESIGN)/base
 ECO_FROZEN_STAGE ?= final
-# six threads, beside the frozen design's sign-off run on eight
-ECO_THREADS ?= 6
+# eight threads: beside the frozen design's sign-off run (eight jobs) only during the ECO's first
+# reports and swap session, alone for the rest of it
+ECO_THREADS ?= 8
 
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
@@ -21,7 +22,7 @@ ECO_ORFS = BANNED_CELLS=$(ECO_TECH)/banned_cells.txt $(MAKE) --no-print-director
   LAYER_PARASITICS_FILE=$(CURDIR)/eco/layer_rc.tcl RCX_RULES=$(ECO_TECH)/rcx_patterns.rules
 
 ECO_TECH_INPUTS = eco/banned_cells.tcl eco/scale_rcx.tcl
-ECO_INPUTS = eco/repair.tcl flow/setup_guard.tcl flow/access_point.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
+ECO_INPUTS = eco/repair.tcl flow/setup_guard.tcl eco/access_point.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
   constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
 
 .PHONY: eco eco-tech check-eco check-eco-bad

@@ -25,7 +25,7 @@ FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl con
 FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_ROUTE_INPUTS =
-FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/setup_guard.tcl flow/access_point.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
+FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/setup_guard.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_FINISH_INPUTS = flow/final_names.tcl
 

@@ -1,3 +1,5 @@
+# the late-kit ECO's handling of DRT-1231, as the frozen flow's route_eco.tcl handles it inline
+# (that script stays as it was signed off).
 # the router stops with DRT-1231 when it finds no access point on the pin of a net that it was not
 # asked to route, and names the pin in the log only. The instance of the last such pin, or NULL.
 proc access_point_failure {block log_file} {
