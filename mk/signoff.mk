@@ -52,12 +52,12 @@ signoff-eco:
 signoff-run: $(SIGNOFF_FINAL)
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/run.log; \
-	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/run.log | grep -qx 'SIGNOFF PASS'
+	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/run.log | grep -q '^SIGNOFF PASS '
 
 signoff-eco-run: eco
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_ECO_CONFIG) -j 8 --record --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(BUILD)/signoff/eco_run.log; \
-	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/eco_run.log | grep -qx 'SIGNOFF PASS'
+	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/eco_run.log | grep -q '^SIGNOFF PASS '
 
 # $(1) checks, $(2) their arguments, $(3) result file
 define own_checks
