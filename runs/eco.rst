@@ -134,8 +134,67 @@ rules, failed only the functional mode's setup at SS and three slew limits at SS
    eco_frozen_capture_fast fast before: setup 6491.0 ps tns 0.0 ps on 0 endpoints, hold 9.5 ps on 0 endpoints, slew 0, capacitance 0
    eco_frozen_shift_fast fast before: setup 6583.8 ps tns 0.0 ps on 0 endpoints, hold 10.1 ps on 0 endpoints, slew 0, capacitance 0
 
-The first repair session (swaps, slew and setup at SS) was routing every signal net anew when the
-working session ended, after three router iterations (21,989, 2,390 and 1,503 violations), and the
-ECO was stopped there. It wrote no database, so nothing of it was signed off, and the ECO remains
-to be run for the record. From an empty build folder the flow takes about four hours and the ECO
-about two and a half, with its full reroute alone about an hour on six threads.
+That first attempt was stopped in its full reroute to land the working session. The ECO was then run
+again in full by ``make signoff`` (scripts of ``5d4f225``, eight threads), which reused the third run's
+signed-off database unchanged, since the frozen flow's stamps matched.
+
+Swaps (first session)::
+
+   swap BUFx2_ASAP7_75t_R            to BUFx3_ASAP7_75t_R              4939
+   swap BUFx2_ASAP7_75t_L            to BUFx3_ASAP7_75t_L              2118
+   swap BUFx2_ASAP7_75t_SL           to BUFx3_ASAP7_75t_SL               12
+   swap CKINVDCx5p33_ASAP7_75t_SL    to CKINVDCx6p67_ASAP7_75t_SL        10
+   swap CKINVDCx5p33_ASAP7_75t_L     to CKINVDCx6p67_ASAP7_75t_L          1
+
+``make check-eco`` on the result: 0 banned instances; 0.51% of 54,831 standard cells added (215),
+removed (0) or resized (64) beyond the 7,078 swaps, against the limit of 6%.
+
+Sessions, setup at SS in the functional mode as each session read it on its own routed and
+extracted wires:
+
+.. list-table:: Late-kit ECO on the third run's database (``make signoff``, ``5d4f225``)
+   :header-rows: 1
+
+   * - session
+     - change
+     - routing
+     - func setup at SS after (ps)
+   * - func_setup_1 (swaps, slew, setup)
+     - 7,115 cells swapped, sized or moved; 7 drivers sized up for slew
+     - every signal net again: 21,989, 2,390, 1,503, 33, 5, 1, 1, 0 violations
+     - +3.0
+   * - capture_hold_1 (FF)
+     - 206 hold buffers (1 taken out by the setup guard)
+     - 406 nets; one DRT-1231 stop, the instance's nets routed again; 0 violations
+     - -10.2 (read by the next sessions)
+   * - func_hold_1 (FF)
+     - 8 hold buffers
+     - incremental, 0 violations
+     - -10.2
+   * - func_setup_2
+     - 26 cells resized, estimated +3.1 ps
+     - 84 nets, 292, 1, 0 violations
+     - -18.0
+   * - every other round-2 session
+     - nothing
+     -
+     - -18.0
+
+Final reads, one mode and one corner a session: func SS setup -18.0 ps (TNS -160.5 ps on 28
+endpoints), hold +11.2 ps; func FF hold +10.0 ps; capture FF hold +10.0 ps, SS +5.6 ps; shift FF hold
++10.3 ps, SS +23.8 ps; no slew or capacitance violation in any session. The three slew violations of
+the frozen database at SS were repaired.
+
+Sign-off: ``signoff run signoff/vcr_eco.toml`` from the same ``make signoff`` gave **SIGNOFF FAIL**,
+28 checks passed, failing only slack: setup at SS in the functional mode -15.8 ps on 25 of 22,105
+endpoints (TNS -0.103 ns), ``eg_ready`` to ``u_egress.buffer[191]/D``. Hold +9.6 ps, power 141.6 mW,
+IR drop, DRC, LVS, routing, electrical and the frozen-database comparison passed, and the ECO's own
+checks (check-eco and its spoiled run, check-scan, check-clock, check-threshold) passed. The miss
+is in ``signoff/pending``.
+
+Why it missed: the second setup session repairs on the extracted wires of the nets that it does
+not change, then routes the resized cells' nets again. Its estimate was +3.1 ps and the routed read
+-18.0 ps, on the same ``eg_ready`` input path (a 104-load net from one BUFx24) that is the frozen
+design's thinnest setup margin. The ECO has two rounds, so no session repaired setup after that.
+Not tried yet: a further setup round on the routed ECO database, and splitting the 104-load net in
+the ECO, which would fall within the 6% changed share.

@@ -24,9 +24,15 @@ the clock tree, global routing with one session a mode and corner, detailed rout
 then `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks, each with
 its spoiled-input run. That run failed only on the two pending rows of the second run, because nothing failed
 under them any more. With the rows removed and `signoff/pending` empty, `signoff run signoff/vcr.toml --record`
-on the same database gave **SIGNOFF PASS**, and every own check passed (`runs/third_run.rst`). The late-kit
-ECO ran beside the sign-off and was stopped in its first repair session, so it is not signed off
-(`runs/eco.rst`).
+on the same database gave **SIGNOFF PASS**, and every own check passed (`runs/third_run.rst`). A later `make signoff` (`5d4f225`, with the verdict
+match of `9bb82fc`) reused that database unchanged and gave SIGNOFF PASS for `vcr` again, and
+`signoff run signoff/vcr.toml --release` on it gave SIGNOFF PASS with 29 checks.
+
+The late-kit ECO is **not signed off**, so release 1.0 is not declared. The same `make signoff` ran
+the whole ECO (7,078 swaps, 0 banned instances left, 0.51% of cells changed beyond the swaps), and
+`signoff run signoff/vcr_eco.toml` failed only on setup at SS in the functional mode: -15.8 ps on 25
+endpoints, on the `eg_ready` input path. It stands in `signoff/pending`; `runs/eco.rst` has the
+sessions and the cause. The hand-off views of the ECO database are not built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
