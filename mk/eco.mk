@@ -50,7 +50,7 @@ $(ECO_STAMPS)/eco.sha256: $(ECO_FROZEN_STAGE) $(ECO_TECH)/banned_cells.txt $(ECO
 	  $(ECO_FROZEN_DIR)/6_final.odb $(ECO_FROZEN_DIR)/6_final.sdc,$(FLOW_DONT_USE))
 
 # $(1) step, $(2) corner, $(3) mode, $(4) design, setup, hold or report, $(5) 1 to swap the banned cells first
-eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
+eco_session = ECO_DB=$(ECO_RESULTS)/5_repair.odb ECO_SPEF=$(ECO_RESULTS)/5_repair.spef \
   SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_setup_critical.pins \
   MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_REPAIR=$(4) ECO_SWAP=$(5) ECO_STEP=eco_$(1) ECO_SETUP_MARGIN=3 ECO_FULL_ROUTE_NETS=5000 \
   $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_$(1) CORNERS=$(2)
@@ -63,11 +63,11 @@ eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/5_route.
 # runs while the first changed anything, and every mode is measured at the end. The capture
 # sessions take out their own hold buffers in front of the functional setup session's near-critical
 # pins (flow/setup_guard.tcl).
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
+$(ECO_RESULTS)/5_repair.odb: $(ECO_STAMPS)/eco.sha256
 	@mkdir -p $(@D) $(ECO_REPORTS)
 	rm -f $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_setup_critical.pins
 	cp $(ECO_FROZEN_DIR)/6_final.odb $@.new
-	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_route.spef \
+	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_repair.spef \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	mv $@.new $@
 	for mode in func capture shift; do \
@@ -87,8 +87,42 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
 	  $(call eco_session,$${mode}_slow,slow,$$mode,report,0) || exit 1; \
 	  $(call eco_session,$${mode}_fast,fast,$$mode,report,0) || exit 1; \
 	done
-	cp $(ECO_FROZEN_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	grep -h -E '^eco_|^swap|round|routed again' $(ECO_REPORTS)/eco_*.rpt
+
+# the closing sessions (eco/close.tcl) on a copy of the repair sessions' database: hold buffers
+# taken out of the paths that miss setup at SS, then hold repaired in front of the endpoints that
+# need it, functional mode first, at FF and then at SS, and every mode measured at the end. They
+# run again when the repaired database or a script changes.
+ECO_CLOSE_INPUTS = eco/close.tcl eco/repair.tcl flow/setup_guard.tcl eco/access_point.tcl eco/layer_rc.tcl flow/layer_rc.tcl \
+  constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
+# the slowest buffer that the late kit leaves (it bars BUFx2 and every hold-buffer cell)
+ECO_HOLD_BUFFER ?= BUFx3_ASAP7_75t_R
+
+$(ECO_STAMPS)/close.sha256: $(ECO_RESULTS)/5_repair.odb FORCE
+	$(call flow_digest,$(ECO_CLOSE_INPUTS) $(ECO_RESULTS)/5_repair.odb $(ECO_RESULTS)/5_repair.spef,ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER))
+
+# $(1) step, $(2) corner, $(3) mode, $(4) setup, hold or report
+eco_close = ECO_DB=$(ECO_RESULTS)/5_route.odb.new ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
+  SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_close_setup_critical.pins ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+  MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_CLOSE=$(4) ECO_STEP=eco_close_$(1) ECO_SETUP_MARGIN=3 \
+  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/close.tcl RUN_LOG_NAME_STEM=eco_close_$(1) CORNERS=$(2)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/close.sha256
+	rm -f $(ECO_REPORTS)/eco_close_*.rpt $(ECO_REPORTS)/eco_close_setup_critical.pins
+	cp $(ECO_RESULTS)/5_repair.odb $@.new
+	cp $(ECO_RESULTS)/5_repair.spef $(ECO_RESULTS)/5_route.spef
+	$(call eco_close,setup,slow,func,setup)
+	$(call eco_close,func_hold_fast,fast,func,hold)
+	$(call eco_close,capture_hold_fast,fast,capture,hold)
+	$(call eco_close,func_hold_slow,slow,func,hold)
+	$(call eco_close,capture_hold_slow,slow,capture,hold)
+	for mode in func capture shift; do \
+	  $(call eco_close,$${mode}_slow,slow,$$mode,report) || exit 1; \
+	  $(call eco_close,$${mode}_fast,fast,$$mode,report) || exit 1; \
+	done
+	cp $(ECO_FROZEN_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $@.new $@
+	grep -h -E '^eco_close|hold buffer|hold endpoint|routed again' $(ECO_REPORTS)/eco_close_*.rpt
 
 # fill, names, database, netlist, SPEF on the late rules, and GDS, as the frozen flow finishes
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
