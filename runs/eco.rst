@@ -192,9 +192,73 @@ IR drop, DRC, LVS, routing, electrical and the frozen-database comparison passed
 checks (check-eco and its spoiled run, check-scan, check-clock, check-threshold) passed. The miss
 is in ``signoff/pending``.
 
-Why it missed: the second setup session repairs on the extracted wires of the nets that it does
-not change, then routes the resized cells' nets again. Its estimate was +3.1 ps and the routed read
--18.0 ps, on the same ``eg_ready`` input path (a 104-load net from one BUFx24) that is the frozen
-design's thinnest setup margin. The ECO has two rounds, so no session repaired setup after that.
-Not tried yet: a further setup round on the routed ECO database, and splitting the 104-load net in
-the ECO, which would fall within the 6% changed share.
+Why it missed, as first read: the second setup session repairs on the extracted wires of the nets
+that it does not change, then routes the resized cells' nets again. Its estimate was +3.1 ps and the
+routed read -18.0 ps, on the same ``eg_ready`` input path (a 104-load net from one BUFx24) that is the
+frozen design's thinnest setup margin. The ECO has two rounds, so no session repaired setup after
+that. The next section gives the cause as the failing path itself shows it.
+
+Closing sessions
+----------------
+
+Cause, read on the failing path of the sign-off report and in probe sessions on the ECO database:
+
+* The failing path runs ``eg_ready`` -> ``hold14311`` (BUFx4_R, 44.8 ps at SS) -> ``hold10794``
+  -> ``input1198`` -> AND2 -> AND3 -> ``place7316`` (BUFx24, 104 loads) -> NAND2 -> OA21 -> the
+  egress header register. ``hold14311`` is not in the frozen database: the functional hold session
+  at FF (func_hold_1) put it on the ``eg_ready`` input trunk, in front of all seven loads of
+  ``input1198``, when the swap of ``hold10794`` to a faster cell left the two short paths from
+  ``eg_ready`` to ``u_egress.buffer_valid[1:0]`` at +1.6 ps of hold (under the 5 ps guard). Only
+  those two endpoints needed the delay. The setup guard covers the test modes' hold sessions only,
+  since the functional mode's hold is a real requirement.
+* The second setup session could not see the loss of the routes it made: its log says EST-0027
+  (no estimated parasitics, wire load models), so every net that it changed was timed without a
+  wire.
+
+A probe on the ECO database at SS, with that buffer taken out, read +3.4 ps of setup, the worst
+path then being ``u_ftable.read_word[3]`` -> ``u_map.ev_uncorr`` (not on ``eg_ready``); at FF the
+hold of ``u_egress.buffer_valid[1]`` fell to +4.5 ps, and one BUFx3_R in front of its D pin (setup
+slack there 254 ps at SS) gave it back.
+
+``make eco`` now ends with closing sessions (``eco/close.tcl``, from ``8d6f9a6``) on a copy of the
+repair sessions' database (``5_repair.odb``, which the repair sessions of ``5d4f225`` had written;
+their digest did not change, so they were not run again):
+
+* close_setup (SS, func): hold buffers on the paths that miss setup by the 3 ps margin are taken
+  out, the one on the most such paths first, until none is left or setup is met; ``repair_timing``
+  runs after that only if setup is still missed, without buffer removal. Nets that the session
+  changes are timed on placement estimates, every other net on its extracted wires. The session
+  writes the functional mode's near-critical pins for the hold sessions.
+* close hold (FF then SS, func then capture): when hold misses the 5 ps guard, every endpoint under
+  the 10 ps margin gets one BUFx3_R in front of its own pin, unless the pin is near-critical in
+  setup, so that no other path is slowed.
+* every mode measured at SS and FF, then fill, names, netlist, SPEF and GDS as before.
+
+.. list-table:: Closing sessions (``make eco``, ``8d6f9a6``, eight threads)
+   :header-rows: 1
+
+   * - session
+     - change
+     - routing
+     - read after (ps)
+   * - close_setup (SS, func)
+     - ``hold14311`` (BUFx4_R, on 33 paths within the margin) taken out
+     - 1 net
+     - setup -18.0 -> +3.4, hold +11.2
+   * - close_func_hold_fast (FF, func)
+     - BUFx3_R in front of ``u_egress.buffer_valid[1]/D`` (+3.4 ps) and ``[0]/D`` (+8.8 ps)
+     - 4 nets
+     - hold +3.4 -> +10.0
+   * - close_capture_hold_fast, close_func_hold_slow, close_capture_hold_slow
+     - nothing (hold at or over the guard)
+     -
+     - +10.0, +11.2, +5.6
+
+Final reads, one mode and one corner a session: func SS setup +3.4 ps (no failing endpoint), hold
++11.2 ps; func FF setup +164.0 ps, hold +10.0 ps; capture FF hold +10.0 ps, SS +5.6 ps; shift FF hold
++10.3 ps, SS +23.8 ps; no slew or capacitance violation. ``make eco`` took 49 minutes for the closing sessions
+and the finishing steps, most of it the two detailed-router passes over the whole die.
+
+Not done: the 104-load ``eg_ready`` enable net is still one net from one BUFx24; splitting it is
+the next step if the setup margin at SS (+3.4 ps here) is needed back.
+
