@@ -14,7 +14,8 @@ the design and its clock tree in *Jubbah-VCR specification*.
 
 Figures that depend on the routed database come from the third full run (run
 record *Third full run*, RTL freeze ``7190163``, ``POSTED_DEPTH`` 14, flow of
-``fe9a363``), whose sign-off run passed every check.
+``fe9a363``), whose sign-off run passed every check, except the late-kit
+figures under Hand-off views, which come from the ECO database of release 1.0.
 Each such table names its run and is replaced when a later run supersedes it. Figures that rest on the
 kit's abstract SRAM views, which have a typical corner only, are marked as
 estimates.
@@ -59,6 +60,29 @@ which places the port budgets against the mean clock arrival of the block's
 registers. A session on the routed block sets ``::clock_tree_built`` to 1
 before it reads them, as the block's own scripts do, or the budgets are taken
 against an ideal clock.
+
+With the kit's late update (*Jubbah-VCR specification*, section Late kit update),
+the ECO database is the one to integrate, and ``build/views/eco`` its set.
+Its outline, pins, supply pins and macros are those of the third full run (the
+sign-off command's frozen comparison found 0 changes), so the pin, supply and
+outline tables below hold for it. The figures that differ, from the ECO
+database's sign-off run and ``make views-eco`` of release 1.0:
+
+* setup slack at SS in the functional mode +3.4 ps, hold slack +9.6 ps (SS,
+  scan input); workload power 141.6 mW at TT; static IR drop 1.35% on VSS and
+  1.33% on VDD;
+* mean clock arrival of the core-clock registers 293.3 ps at SS and 191.5 ps
+  at FF, of the control-clock registers 286.8 ps and 171.6 ps; latest core
+  flop 342.3 ps at SS (``make check-clock`` on the ECO database);
+* model arcs at SS and FF: ingress setup 172.2 and 115.4 ps, hold 186.0 and
+  140.7 ps; egress setup 124.6 and 100.0 ps, hold 175.9 and 138.1 ps; clock
+  to output of ``eg_*`` 418.6 to 519.6 ps at SS and 260.3 to 312.0 ps at FF,
+  of ``ig_ready`` and ``ig_stop`` 485.1 to 604.5 ps and 305.2 to 368.9 ps.
+
+A neighbour's register at the mean core-clock arrival then has 475.7 ps at SS
+for an ingress path (941.2 - 172.2 - 293.3), and its clock may lead that
+mean by 50.8 ps at FF (191.5 - 140.7) before its ingress paths need hold
+repair, as worked out for the third run under Timing models.
 
 Every set is checked before ``make views`` or ``make views-eco`` succeeds. The
 script ``check/views.tcl`` requires each view to exist and not be empty, each

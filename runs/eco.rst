@@ -262,3 +262,24 @@ and the finishing steps, most of it the two detailed-router passes over the whol
 Not done: the 104-load ``eg_ready`` enable net is still one net from one BUFx24; splitting it is
 the next step if the setup margin at SS (+3.4 ps here) is needed back.
 
+
+Sign-off after the closing sessions
+-----------------------------------
+
+The first ``make signoff`` after the closing sessions (``8d6f9a6``) failed `vcr_eco` only on
+its pending row, since nothing failed under it any more. The worst setup at SS was +3.4 ps, from
+``u_ftable.read_word[3]`` to ``u_map.ev_uncorr``, and ``eg_ready`` no longer held the worst path.
+With the row removed (``c30d75b``), ``make signoff`` reused every database by digest and gave
+**SIGNOFF PASS** for ``vcr`` (28 checks) and ``vcr_eco`` (29 checks), and every own check passed:
+
+* ``vcr_eco`` slack: setup func SS +3.4 ps, TT +120.9 ps, FF +165.1 ps; hold +9.6 ps (shift and
+  capture at SS, ``scan_in[3]``), +10.0 ps at FF, +15.4 ps at TT; shift and capture setup
+  +6,261 ps or more.
+* IR drop 1.35% (VSS), power 141.6 mW at TT, clock pin slew at TT 46.3 ps, 0 router violations,
+  and the deck's DRC check passed (258 rules run). LVS passed, and the frozen comparison found
+  0 changes.
+* ``make check-eco``: 0 banned instances; 0.51% of 54,831 cells changed beyond 7,078 swaps
+  (216 added, 0 removed, 64 resized), 0 of 21 macros changed. ``make check-clock`` on the ECO
+  database: insertion 342.3 ps to core flops at SS (limit 350), skew 64.8 ps (limit 80).
+  ``make check-scan`` shifted all 9,759 flops, and ``make check-threshold`` found 13.2% SLVT
+  and no SLVT sequential cell.

@@ -91,6 +91,15 @@ columns stay empty until global and detailed routing have run.
      - 0
      - 0 at routing, 0 judged markers in the deck
      - 17,965
+   * - late-kit ECO on the third run's database, with closing sessions
+     - ``7190163``
+     - ECO, GDS and sign-off on the late kit (``signoff/vcr_eco.toml``), extracted parasitics
+     - +3.4
+     - 0
+     - +9.6 (SS, scan input)
+     - (unchanged)
+     - 0 at routing, the deck's check passed (258 rules run)
+     - 17,965
 
 Records
 -------
@@ -105,6 +114,8 @@ Records
 * ``closure_power_grid.rst``, ``closure_clock_tree.rst``, ``closure_scan.rst``, ``closure_timing.rst``: each
   class of the first pass's misses, its cause and fix, with the figures before and after.
 * ``release.rst``: the closure run from an empty build folder through the whole sign-off run.
+* ``eco.rst``: the late-kit ECO, its trial on the closure run's database, its run on the third run's
+  signed-off database, and the closing sessions that met setup at SS.
 * ``vcr_routed.png``: the routed design of the last full run, written by ``make layout-picture-routed``.
 * ``second_run.rst``: the second run from an empty build folder through the whole sign-off run (flow of
   ``7190566``): clock pin slew at TT closed, setup and slew missed on the ``eg_ready`` path after the routed

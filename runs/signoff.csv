@@ -23,18 +23,18 @@ vcr_eco,bench_workload_cycles,5000
 vcr_eco,bench_workload_end_ns,6734
 vcr_eco,bench_workload_headers,5000
 vcr_eco,bench_workload_start_ns,2029
-vcr_eco,cell_area_um2,8849.13
+vcr_eco,cell_area_um2,8849.2
 vcr_eco,core_area_um2,35928
 vcr_eco,die_area_um2,37629.8
-vcr_eco,eco_changed_cells_pct,13.3652
+vcr_eco,eco_changed_cells_pct,13.3668
 vcr_eco,excepted_endpoints,18
 vcr_eco,exceptions,11
 vcr_eco,hold_slack_ns,0.009612
 vcr_eco,max_delays_ns,10.9412
 vcr_eco,period_ns,0.941176
 vcr_eco,power_mw,141.604
-vcr_eco,setup_slack_ns,-0.015847
+vcr_eco,setup_slack_ns,0.003445
 vcr_eco,synth_cells,48412
 vcr_eco,throughput_mheaders_per_s,1062.5
 vcr_eco,timed_endpoints,77760
-vcr_eco,wire_length_um,526213
+vcr_eco,wire_length_um,526214
