@@ -276,10 +276,15 @@ With the row removed (``c30d75b``), ``make signoff`` reused every database by di
   capture at SS, ``scan_in[3]``), +10.0 ps at FF, +15.4 ps at TT; shift and capture setup
   +6,261 ps or more.
 * IR drop 1.35% (VSS), power 141.6 mW at TT, clock pin slew at TT 46.3 ps, 0 router violations,
-  and the deck's DRC check passed (258 rules run). LVS passed, and the frozen comparison found
+  and 0 DRC markers in judged rules on the 80 windows the deck ran (258 rules). LVS passed, and the frozen comparison found
   0 changes.
 * ``make check-eco``: 0 banned instances; 0.51% of 54,831 cells changed beyond 7,078 swaps
   (216 added, 0 removed, 64 resized), 0 of 21 macros changed. ``make check-clock`` on the ECO
   database: insertion 342.3 ps to core flops at SS (limit 350), skew 64.8 ps (limit 80).
   ``make check-scan`` shifted all 9,759 flops, and ``make check-threshold`` found 13.2% SLVT
   and no SLVT sequential cell.
+
+``signoff run --release`` at ``c30d75b``, on each configuration with its own ``--out``, gave
+**SIGNOFF PASS** for ``vcr`` (29 checks) and ``vcr_eco`` (30 checks), with every recorded figure
+matched. ``make views views-eco views-check-bad`` then built both hand-off sets and checked them,
+and the set without its fast model was rejected.

@@ -98,7 +98,7 @@ columns stay empty until global and detailed routing have run.
      - 0
      - +9.6 (SS, scan input)
      - (unchanged)
-     - 0 at routing, the deck's check passed (258 rules run)
+     - 0 at routing, 0 judged markers in the deck
      - 17,965
 
 Records

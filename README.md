@@ -18,21 +18,33 @@ edge.
 
 ## Status
 
-The block `vcr` is **signed off**, and the late-kit ECO is not. The third full run (RTL freeze at `7190163`,
-`POSTED_DEPTH` 14, flow of `fe9a363`) went from an empty `build/` through `make signoff`: synthesis, placement,
-the clock tree, global routing with one session a mode and corner, detailed routing, the routed ECO and GDS,
-then `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks, each with
-its spoiled-input run. That run failed only on the two pending rows of the second run, because nothing failed
-under them any more. With the rows removed and `signoff/pending` empty, `signoff run signoff/vcr.toml --record`
-on the same database gave **SIGNOFF PASS**, and every own check passed (`runs/third_run.rst`). A later `make signoff` (`5d4f225`, with the verdict
-match of `9bb82fc`) reused that database unchanged and gave SIGNOFF PASS for `vcr` again, and
-`signoff run signoff/vcr.toml --release` on it gave SIGNOFF PASS with 29 checks.
+**Release 1.0** is commit `c30d75b`. Both the block `vcr` and its late-kit ECO `vcr_eco` are
+**signed off**. `signoff/pending` is empty, and the testbench has no pending list, since every
+bench run passes.
 
-The late-kit ECO is **not signed off**, so release 1.0 is not declared. The same `make signoff` ran
-the whole ECO (7,078 swaps, 0 banned instances left, 0.51% of cells changed beyond the swaps), and
-`signoff run signoff/vcr_eco.toml` failed only on setup at SS in the functional mode: -15.8 ps on 25
-endpoints, on the `eg_ready` input path. It stands in `signoff/pending`; `runs/eco.rst` has the
-sessions and the cause. The hand-off views of the ECO database are not built yet.
+- `make signoff` at `c30d75b` gave **SIGNOFF PASS** for `vcr` (28 checks) and for `vcr_eco`
+  (29 checks), and every project check and its spoiled-input run passed. That `make` ran in a
+  checkout with no uncommitted change, but its `build/` held the earlier runs' results, and it
+  reused every database by digest:
+  - the third full run's database (RTL freeze `7190163`, `POSTED_DEPTH` 14, flow of `fe9a363`),
+    which was built from an empty `build/` (`runs/third_run.rst`);
+  - the ECO's repair database, from the `make signoff` of `5d4f225`;
+  - the ECO database, from the closing sessions of `make eco` at `8d6f9a6`.
+
+  The release has not been rebuilt from an empty `build/` in one run.
+- `signoff run --release` on both configurations then gave **SIGNOFF PASS**: 29 checks for
+  `vcr` and 30 for `vcr_eco`, each with its figures within the recorded ones of `runs/signoff.csv`.
+- `make views views-eco views-check-bad` built and checked both hand-off sets.
+
+The late-kit ECO (`make eco`, `runs/eco.rst`) works on the signed-off database:
+
+- It swaps 7,078 banned instances and leaves none.
+- It changes 0.51% of the cells beyond the swaps (216 added, 64 resized).
+- Its closing sessions take out the hold buffer that its functional hold repair had put on the
+  `eg_ready` input trunk, and give the two endpoints that needed the delay a buffer of their own.
+
+The figures below are the frozen design's, from the third run. The ECO database's figures follow
+the table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,6 +69,22 @@ sessions and the cause. The hand-off views of the ECO database are not built yet
 | coverage | 90% lines and branches | 100% and 100%, nothing uncovered but one listed exclusion | third run, `signoff` coverage |
 | power, sustained workload | (reported) | 140.7 mW at TT (116.8 mW of it the macros' stated figures, so an estimate) | third run, `signoff` power |
 
+Late-kit ECO database (`vcr_eco`), from the `make signoff` of `c30d75b`:
+
+| target | specification | measured | run |
+|---|---|---|---|
+| banned instances | none | 0 (7,078 swapped) | `make check-eco` |
+| cells changed beyond the swaps | under 6% | 0.51% of 54,831 (216 added, 0 removed, 64 resized); 13.37% with the swaps | `make check-eco`; `signoff` goals |
+| frozen outline, pins, macros, logic, clock tree | unchanged | 0 changes | `signoff` frozen |
+| core clock, setup at SS, late kit | WNS >= 0 | +3.4 ps (func, `u_ftable.read_word[3]` to `u_map.ev_uncorr`) | `signoff` slack |
+| hold, every mode, SS and FF | >= 0 | +9.6 ps (shift and capture at SS, `scan_in[3]`), +10.0 ps at FF | `signoff` slack |
+| clock insertion, SS, with OCV | <= 350 ps, <= 420 ps through the divider | 342.3 ps to core flops, 318.7 ps to control flops, 306.6 ps to macro pins | `make check-clock` on the ECO database |
+| skew over flops and macro pins | <= 80 ps | 64.8 ps at SS, 54.8 ps at FF; among flops 56.8 ps at SS and 54.8 ps at FF (design budget 50, over) | as above |
+| SLVT share, SLVT sequential cells | <= 35%, none | 13.2% (7,250 of 55,047), 0 | `make check-threshold` |
+| static IR drop | 2% per rail | 1.35% on VSS (9.5 mV), 1.33% on VDD | `signoff` ir |
+| DRC, LVS, routing, electrical | as for `vcr` | 0 markers in judged rules on the 80 windows the deck ran (258 rules), LVS passes, 0 router violations, 0 slew or capacitance violation | `signoff` drc, lvs, routing, electrical |
+| power, sustained workload | (reported) | 141.6 mW at TT (116.8 mW of it the macros' stated figures, so an estimate) | `signoff` power |
+
 ## Known weaknesses
 
 - Setup at SS has 2.6 ps of margin, on the `eg_ready` input path. That path still carries a hold buffer that
@@ -76,7 +104,10 @@ sessions and the cause. The hand-off views of the ECO database are not built yet
 - The router stops with DRT-1231 (no access point) on pins that an incremental route did not touch. The
   routed ECO then routes that instance's nets again and repeats the route, which in the third run cost two
   extra router passes, about an hour of the routed ECO's 1 h 58 min. The whole flow took 4 h 8 min on eight
-  threads, and `make signoff` with the late-kit ECO takes about seven hours.
+  threads. From an empty `build/`, `make signoff` would take about nine hours: the flow, then the ECO's
+  repair sessions (about 5 h on eight threads in the run of `5d4f225`, 08:36 to 13:30) and its closing
+  sessions (49 min at `8d6f9a6`), beside the frozen design's sign-off. It is more than one working
+  session, and this sum of separate runs has not been timed as one run.
 - Skew among flops is 54.0 ps at SS after routing, over the design's own 50 ps budget (the specification's
   80 ps over flops and macros holds, at 62.7 ps).
 - Under the type round robin the posted-header compare in the next-entry eligibility (`next_ok` in
@@ -84,12 +115,22 @@ sessions and the cause. The hand-off views of the ECO database are not built yet
   mutant survivors are shown there to change no output. The RTL is frozen with it.
 - The clock wires on M5 and M6 have double spacing but the minimum width, because the kit's width table has no
   double width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on M6).
-- The late-kit ECO (`make eco`, `signoff/vcr_eco.toml`) was run on the closure database as a trial
-  (`runs/eco.rst`), and its sign-off failed on one scan hold path at FF (-1.1 ps) and on the clock slew
-  inherited from that database. It now repairs hold below a 5 ps guard, at SS as well as FF, with the setup
-  guard. On the third run's signed-off database it was stopped during its first repair session's full
-  reroute, when the working session ended, so the ECO database is not signed off and release 1.0 is not
-  declared. The late kit took that database to -19.2 ps of setup at SS on 88 endpoints before repair.
+- The late-kit ECO meets setup at SS by 3.4 ps. The `eg_ready` enable net of 104 loads is still one net from
+  one BUFx24. The ECO's repair sessions (`eco/repair.tcl`) time the nets that they change on wire load
+  models, since they have no placement estimate (EST-0027 in their logs). Their second setup session
+  estimated +3.1 ps and read -18.0 ps once routed. The closing sessions (`eco/close.tcl`) estimate changed
+  nets on placement and read every other net on its extracted wires. `eco/repair.tcl` is left as it ran,
+  since changing it would rerun the whole ECO (about 3.5 h).
+- The ECO's functional hold session at FF repairs hold on the driver's net, so one buffer put in for two
+  short paths slowed every path behind it. The setup guard covers the test modes' sessions only. The closing
+  sessions undo this case and buffer the endpoints instead. The repair sessions themselves still work the
+  old way.
+- In the ECO database, skew among flops is 56.8 ps at SS and 54.8 ps at FF, over the design's 50 ps
+  budget. At FF the latest macro clock pin is 1.4 ps after the flops' mean, against the design's
+  budget of 0. The specification's limits (80 ps, 350 ps) are met.
+- `eco/close.tcl` repeats the placement, routing and extraction steps of `eco/repair.tcl` (and its
+  DRT-1231 retry, which `flow/route_eco.tcl` also has). The shared steps are not moved into one file,
+  because both of the other scripts are in digests of databases that were signed off.
 
 ## RTL freeze
 
@@ -115,7 +156,8 @@ repository.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages through fill, GDS and the final netlist; a stage reruns when the content of its inputs changes, and each saves its database. `make route` ends with the routed ECO, which repairs every mode at SS and FF on the extracted wires |
 | `make cell-counts` | the standard cells of every stage's database, with the buffers, hold buffers and clock cells added |
 | `make views`, `make views-eco`, `make views-check-bad` | the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of each mode) of the signed-off and of the ECO database, their check, and the check on a set with a view missing, which must fail |
-| `make signoff` | the flow to GDS (from an empty `build/`, every stage), then `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks below, each with its run on a spoiled input |
+| `make signoff` | the flow to GDS (from an empty `build/`, every stage), then `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks below, each with its run on a spoiled input; beside it the late-kit ECO and `signoff run signoff/vcr_eco.toml` with the ECO's own checks. It succeeds only when both give SIGNOFF PASS |
+| `make eco`, `make check-eco`, `make check-eco-bad` | the late-kit ECO on the flow's final database: banned-cell list and scaled RC by script, swap and repair sessions (`eco/repair.tcl`), closing sessions (`eco/close.tcl`), fill, netlist, SPEF and GDS under `build/eco`; the count of banned instances and changed cells against the frozen database, and the same on a spoiled copy, which must fail |
 | `make check-scan`, `make check-scan-bad` | a pattern shifted through every scan chain of the final netlist in Icarus, and the same on a netlist with one cut scan input, which must fail |
 | `make check-clock`, `make check-clock-bad` | insertion and skew over flops and macro clock pins at SS and FF, one corner a session, and the same on a spoiled tree |
 | `make check-threshold`, `make check-outline` (each with `-bad`) | the SLVT share of cells, and the utilization and aspect of the outline |
