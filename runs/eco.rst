@@ -243,11 +243,11 @@ their digest did not change, so they were not run again):
      - read after (ps)
    * - close_setup (SS, func)
      - ``hold14311`` (BUFx4_R, on 33 paths within the margin) taken out
-     - 1 net
+     - 1 net; 0 violations after the first iteration, no DRT-1231 stop, 0 antenna violations
      - setup -18.0 -> +3.4, hold +11.2
    * - close_func_hold_fast (FF, func)
      - BUFx3_R in front of ``u_egress.buffer_valid[1]/D`` (+3.4 ps) and ``[0]/D`` (+8.8 ps)
-     - 4 nets
+     - 4 nets; 0 violations after the first iteration, no DRT-1231 stop, 0 antenna violations
      - hold +3.4 -> +10.0
    * - close_capture_hold_fast, close_func_hold_slow, close_capture_hold_slow
      - nothing (hold at or over the guard)
