@@ -55,11 +55,12 @@ half at another results folder.
 
 The kit has one RC model, so the two SPEF files of a set hold the same
 parasitics. They are written per corner so that a flat timing run reads each
-with its own corner. The SDC files source the sign-off command's ``sdc.tcl``,
-which places the port budgets against the mean clock arrival of the block's
-registers. A session on the routed block sets ``::clock_tree_built`` to 1
-before it reads them, as the block's own scripts do, or the budgets are taken
-against an ideal clock.
+with its own corner. The SDC files are written out resolved by
+``views/mode_sdc.tcl`` from the mode's constraints on the routed block, and
+need no other script. Each port delay stands against the clock pin of one of
+the block's registers (``-reference_pin``), the register whose arrival at SS
+is nearest the mean arrival of the clock's registers, so the budgets follow
+the block's tree as built. The clocks are propagated in every file.
 
 With the kit's late update (*Jubbah-VCR specification*, section Late kit update),
 the ECO database is the one to integrate, and ``build/views/eco`` its set.

@@ -696,10 +696,53 @@ Scan
 Every flop is in one of 16 chains, synchronizers and the divider included,
 and the chains are balanced within one flop. The macros are outside the
 chains. Clock gates take their test enable from ``scan_en``. Chains are
-stitched in placement order by a script on the placed database. ASAP7 scan
+first stitched in placement order by a script on the placed database, and
+stitched again by clock leaf once the tree is built: the leaves are walked in
+the same serpentine at their centres, and each leaf's flops follow one another
+by nearest neighbour, so that most scan inputs are fed from a flop on the same
+leaf and shift paths need little hold delay. The divider, clocked from the
+trunk near the root, is followed only by ``ctrl_phase``, whose scan input the
+divider state line delays. ASAP7 scan
 flops have only an inverted output, so a chain may invert, and the scan shift
 simulation allows for that. With about 10,000 flops (estimate) a chain holds
 about 625 flops and one load takes about 6.3 us at 100 MHz.
+
+
+Hold margin
+===========
+
+Hold is repaired at global route, one mode and one corner a session, on
+placement estimates, to a margin beyond the 8 ps hold uncertainty. The margin
+covers two differences, both measured per endpoint on the release 1.0
+databases at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Difference
+     - Worst
+     - 1st percentile
+     - Median
+   * - Routed and extracted against the placement estimate at global route,
+       endpoints within 5 ps of the margin (2,913, capture mode)
+     - -7.8 ps
+     - -5.0 ps
+     - +0.1 ps
+   * - Sign-off against the flow's own timing of the routed database (13,166
+       endpoints under 50 ps, functional mode)
+     - -0.6 ps
+     - -0.6 ps
+     - 0.0 ps
+
+The margin is therefore 9 ps (``HOLD_SLACK_MARGIN``), which leaves an
+endpoint repaired to the margin at about 0.6 ps or more at sign-off. Release
+1.0 used 10 ps, and its worst endpoint read 1.3 ps once routed. The routed ECO
+then gives an endpoint under 2 ps a delay buffer of its own, in front of its
+pin, so that no other path is slowed. A hold buffer never stays on a
+near-critical functional path: each session's buffers that feed a pin within
+50 ps of failing functional setup at SS come out again, and the endpoints
+that needed them get a buffer of their own.
 
 
 Late kit update

@@ -65,7 +65,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # repair
-export HOLD_SLACK_MARGIN = 10
+# hold is repaired at global route, on placement estimates, to 9 ps beyond the 8 ps uncertainty,
+# which covers what the estimates lose to the routed wires and the flow's difference to sign-off
+# (doc/plan.rst, Hold margin). The routed ECO then mends only endpoints under 2 ps, each with a
+# buffer of its own.
+export HOLD_SLACK_MARGIN = 9
+export HOLD_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 include $(FLOW_DIR)/config_late.mk

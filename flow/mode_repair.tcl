@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] setup_guard.tcl]
+source [file join [file dirname [info script]] hold_endpoints.tcl]
 read_db $::env(REPAIR_DB_IN)
 
 # one mode and one corner a session, since constraints cannot be unloaded and a second corner
@@ -41,6 +43,10 @@ set setup_before [violations max]
 global_route -start_incremental
 set cells [llength [[ord::get_db_block] getInsts]]
 set masters [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]
+set existing [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set existing [$inst getName] 1
+}
 switch $::env(REPAIR) {
   setup {
     repair_design_helper
@@ -53,7 +59,9 @@ switch $::env(REPAIR) {
     # is repaired again on the routes, with its iterations capped at two for each such endpoint:
     # an endpoint whose slack on the routes disagrees with the repair's own estimate makes the
     # repair insert buffers with no gain. The routed ECO mends the rest on extracted wires.
-    if {$hold_before} {
+    # an endpoint between zero and the margin is repaired too: func at FF read 4.7 ps with no
+    # violation in the fourth run and went unrepaired
+    if {[violations min $::env(HOLD_SLACK_MARGIN)]} {
       estimate_parasitics -placement
       repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
       detailed_placement
@@ -64,6 +72,25 @@ switch $::env(REPAIR) {
       global_route -start_incremental
       if {$hold_left} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations [expr {2 * $hold_left + 200}] -verbose
+      }
+
+      # the session's hold buffers come out of the functional mode's near-critical paths, in every
+      # mode, since a session at FF cannot see what a buffer costs at SS (1.0 lost 41 ps on the
+      # eg_ready input this way), and the endpoints that needed them get a buffer of their own
+      set guard_report [open $::env(REPORTS_DIR)/$::env(REPAIR_STEP)_hold_endpoints.rpt w]
+      if {[setup_guard_undo $::env(SETUP_CRITICAL_PINS) $existing]} {
+        set added [hold_endpoint_buffers $::env(HOLD_SLACK_MARGIN) $::env(HOLD_BUFFER_CELL) \
+          [setup_guard_read $::env(SETUP_CRITICAL_PINS)] hold_$::env(REPAIR_STEP)_endpoint $guard_report]
+        puts "mode_repair: $added hold buffers in front of single endpoints"
+      }
+      close $guard_report
+
+      # the session that put a hold buffer in is kept in its name
+      set number 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $existing [$inst getName]] && [regexp {^hold\d+$} [$inst getName]]} {
+          $inst rename hold_$::env(REPAIR_STEP)_[incr number]
+        }
       }
     }
   }
@@ -83,6 +110,11 @@ if {$changed} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP).rpt
 estimate_parasitics -global_routing
 set after [summary after]
+
+# the functional setup session lists the near-critical pins that hold repair must keep clear of
+if {$::env(REPAIR) eq "setup" && [setup_guard_is_func]} {
+  setup_guard_write $::env(SETUP_CRITICAL_PINS)
+}
 
 # the make loop reads the violations found before repair, and whether the database changed
 set report [open $::env(REPORTS_DIR)/$::env(REPAIR_STEP).summary w]

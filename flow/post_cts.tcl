@@ -10,6 +10,8 @@ source $::env(VCR_FUNC_SDC)
 
 # scan_en stays at 0 as in the functional constraints. The scan paths are repaired for hold at
 # global route in the test modes' own sessions.
+source [file join [file dirname [info script]] egress_ready_tree.tcl]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
@@ -199,6 +201,9 @@ foreach round {1 2 3} {
   puts [format "post_cts: leaf round %d, gated flops at %.1f ps, %d leaf stages added" $round $gated_mean $added]
   if {!$added} break
 }
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+detailed_placement
 
 # flop arrival at the slow corner
 set divider_clock [get_pins {u_clkrst.divider_q$_DFF_P_/CLK}]

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] setup_guard.tcl]
+source [file join [file dirname [info script]] hold_endpoints.tcl]
 read_db $::env(ECO_DB)
 
 # one mode and one corner a session, on the wires as extracted. The kit has one RC model, so a
@@ -25,13 +26,14 @@ set before [summary before]
 puts $before
 set setup_before [violations max]
 set hold_before [violations min]
-# sign-off read port and scan paths up to 2 ps worse in hold than these sessions, so hold is
-# repaired from 5 ps of slack down
-set hold_guard 5
+# these sessions read hold within 0.6 ps of sign-off on the 1.0 database, so an endpoint under
+# 2 ps gets a delay buffer of its own, which leaves it near 10 ps at FF
+set hold_guard 2
 set wanted [expr {$::env(REPAIR) eq "setup" ? $setup_before : $::env(REPAIR) eq "hold" ? [violations min $hold_guard] : 0}]
 
 set block [ord::get_db_block]
 set changed 0
+set added 0
 if {$wanted} {
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -44,13 +46,17 @@ if {$wanted} {
     repair_design_helper
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   } else {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000 -verbose
-    # a test mode's hold buffers come out again in front of the functional mode's near-critical pins
-    if {![setup_guard_is_func]} {
-      setup_guard_undo $::env(SETUP_CRITICAL_PINS) $placed
-    }
+    set report [open $::env(REPORTS_DIR)/$::env(ECO_STEP)_hold_endpoints.rpt w]
+    set added [hold_endpoint_buffers $hold_guard $::env(HOLD_BUFFER_CELL) \
+      [setup_guard_read $::env(SETUP_CRITICAL_PINS)] hold_$::env(ECO_STEP) $report]
+    close $report
+    puts "route_eco: $added hold buffers in front of single endpoints"
   }
+}
 
+# a hold session whose endpoints all stay as they were (ports and near-critical pins) leaves the
+# database alone
+if {$wanted && ($::env(REPAIR) eq "setup" || $added)} {
   # only new and resized cells move
   set unchanged {}
   foreach inst [$block getInsts] {

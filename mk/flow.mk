@@ -9,9 +9,15 @@ FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+# threads, pinned, since results repeat exactly only at a fixed count: eight up to detailed
+# placement, as CI runs it, and fourteen from the clock tree on, where every stage runs alone
+FLOW_PLACE_THREADS := 8
+FLOW_THREADS := 14
+orfs_threads = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(1) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_PLACE = $(call orfs_threads,$(FLOW_PLACE_THREADS))
+ORFS = $(call orfs_threads,$(FLOW_THREADS))
 
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 8 -exit
 
@@ -21,11 +27,12 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl \
   flow/pdn.tcl flow/check_supplies.tcl flow/layer_rc.tcl
 FLOW_GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 FLOW_DETAIL_PLACE_INPUTS = flow/detail_place.tcl
-FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl constraints/vcr_func.sdc
-FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl constraints/vcr_capture.sdc \
-  constraints/vcr_shift.sdc
+FLOW_CTS_INPUTS = flow/config_late.mk flow/clock_trunk.tcl flow/post_cts.tcl flow/egress_ready_tree.tcl \
+  flow/scan_reorder.tcl constraints/vcr_func.sdc
+FLOW_GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/mode_repair.tcl flow/setup_guard.tcl flow/hold_endpoints.tcl \
+  constraints/vcr_capture.sdc constraints/vcr_shift.sdc
 FLOW_ROUTE_INPUTS =
-FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/setup_guard.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
+FLOW_ROUTE_ECO_INPUTS = flow/route_eco.tcl flow/setup_guard.tcl flow/hold_endpoints.tcl flow/route_extract.tcl flow/route_scan_enable.tcl constraints/vcr_func.sdc constraints/vcr_capture.sdc \
   constraints/vcr_shift.sdc
 FLOW_FINISH_INPUTS = flow/final_names.tcl
 
@@ -63,7 +70,7 @@ $(FLOW_STAMPS)/detail_place.sha256: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
 	$(call flow_digest,$(FLOW_STAMPS)/global_place.sha256 $(FLOW_DETAIL_PLACE_INPUTS))
 
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_RESULTS)/3_place.odb FORCE
-	$(call flow_digest,$(FLOW_STAMPS)/detail_place.sha256 $(FLOW_CTS_INPUTS))
+	$(call flow_digest,$(FLOW_STAMPS)/detail_place.sha256 $(FLOW_CTS_INPUTS),threads $(FLOW_THREADS))
 
 $(FLOW_STAMPS)/global_route.sha256: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_digest,$(FLOW_STAMPS)/cts.sha256 $(FLOW_GLOBAL_ROUTE_INPUTS))
@@ -80,17 +87,17 @@ $(FLOW_STAMPS)/finish.sha256: $(FLOW_RESULTS)/5_route.odb FORCE
 # stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
 	test -f rtl/vcr.sv
-	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS_PLACE) clean_synth
+	$(ORFS_PLACE) synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
-	$(ORFS) do-floorplan
+	$(ORFS_PLACE) do-floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global_place.sha256
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/detail_place.sha256
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_PLACE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # the tree and its setup repair load the slow corner alone (see mode_repair below)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
@@ -98,20 +105,22 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 
 # repair after global routing, one mode and one corner a session, because OpenSTA mixes the control
 # clock's source latency between corners loaded together: setup of the functional mode at SS,
-# then hold of capture, shift and functional mode at FF, and the test modes' setup is reported at
-# the end. The routed ECO repeats the repair on extracted wires until no mode fails.
+# then hold of capture, shift and functional mode at FF, then of capture and functional mode at SS,
+# where shift paths between leaves see more skew, and shift setup is reported at the end. The
+# routed ECO repeats the repair on extracted wires until no mode fails.
 mode_repair = REPAIR_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb REPAIR_DB_OUT=$(FLOW_RESULTS)/5_1_grt.odb \
-  MODE_SDC=$(3) REPAIR=$(4) REPAIR_STEP=5_1_$(1) \
+  MODE_SDC=$(3) REPAIR=$(4) REPAIR_STEP=5_1_$(1) SETUP_CRITICAL_PINS=$(FLOW_REPORTS)/5_1_setup_critical.pins \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=5_1_$(1) CORNERS=$(2)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sha256
-	rm -f $(FLOW_REPORTS)/5_1_*.summary
+	rm -f $(FLOW_REPORTS)/5_1_*.summary $(FLOW_REPORTS)/5_1_setup_critical.pins
 	$(ORFS) do-grt CORNERS=slow SKIP_INCREMENTAL_REPAIR=1
 	$(call mode_repair,func_setup_1,slow,$(CURDIR)/constraints/vcr_func.sdc,setup)
 	$(call mode_repair,capture_hold_1,fast,$(CURDIR)/constraints/vcr_capture.sdc,hold)
 	$(call mode_repair,shift_hold_1,fast,$(CURDIR)/constraints/vcr_shift.sdc,hold)
 	$(call mode_repair,func_hold_1,fast,$(CURDIR)/constraints/vcr_func.sdc,hold)
-	$(call mode_repair,capture_setup,slow,$(CURDIR)/constraints/vcr_capture.sdc,report)
+	$(call mode_repair,capture_hold_slow_1,slow,$(CURDIR)/constraints/vcr_capture.sdc,hold)
+	$(call mode_repair,func_hold_slow_1,slow,$(CURDIR)/constraints/vcr_func.sdc,hold)
 	$(call mode_repair,shift_setup,slow,$(CURDIR)/constraints/vcr_shift.sdc,report)
 	cat $(FLOW_REPORTS)/5_1_*.summary | grep -v '^violations'
 

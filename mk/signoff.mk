@@ -15,9 +15,10 @@ SIGNOFF_ECO_OWN_ARGS := CHECK_SCAN_DIR=$(BUILD)/check_scan_eco SCAN_NETLIST=$(EC
   CLOCK_WORK=$(abspath $(BUILD))/check_clock_eco CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
   CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef THRESHOLD_DB=$(ECO_RESULTS)/6_final.odb
 
-# the stage that the sign-off runs wait for. make signoff builds it once and then runs the
-# frozen design's sign-off beside the ECO, so that only one make works on the flow's stages.
+# the stage that the sign-off runs wait for. make signoff builds it once, then the ECO alone on
+# every core, and then both sign-off runs side by side, so that only one make works on a stage.
 SIGNOFF_FINAL ?= final
+SIGNOFF_JOBS := 7
 
 .PHONY: signoff signoff-vcr signoff-eco signoff-run signoff-own signoff-eco-run signoff-eco-own
 
@@ -26,6 +27,7 @@ SIGNOFF_FINAL ?= final
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
+	$(MAKE) --no-print-directory ECO_FROZEN_STAGE= eco > $(BUILD)/signoff/eco.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory -j 2 -k SIGNOFF_FINAL= ECO_FROZEN_STAGE= signoff-vcr signoff-eco || status=1; \
 	for log in run eco_run; do \
 	  grep -h -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/signoff/$$log.log | tail -1 || echo "$$log: no verdict"; \
@@ -43,7 +45,7 @@ signoff-eco:
 	@mkdir -p $(BUILD)/signoff
 	@: > $(BUILD)/signoff/eco_run.log; \
 	echo "check-eco FAIL (the ECO did not finish, build/signoff/eco.log)" > $(BUILD)/signoff/eco_own.txt
-	$(MAKE) --no-print-directory eco > $(BUILD)/signoff/eco.log 2>&1
+	$(MAKE) --no-print-directory eco >> $(BUILD)/signoff/eco.log 2>&1
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-own || status=1; \
@@ -51,12 +53,12 @@ signoff-eco:
 
 signoff-run: $(SIGNOFF_FINAL)
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/run.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/run.log; \
 	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/run.log | grep -q '^SIGNOFF PASS '
 
 signoff-eco-run: eco
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_ECO_CONFIG) -j 8 --record --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(BUILD)/signoff/eco_run.log; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(BUILD)/signoff/eco_run.log; \
 	test $${PIPESTATUS[0]} -eq 0 && tail -1 $(BUILD)/signoff/eco_run.log | grep -q '^SIGNOFF PASS '
 
 # $(1) checks, $(2) their arguments, $(3) result file

@@ -113,7 +113,7 @@ Records
   ``make signoff-run``; later runs are compared with it.
 * ``closure_power_grid.rst``, ``closure_clock_tree.rst``, ``closure_scan.rst``, ``closure_timing.rst``: each
   class of the first pass's misses, its cause and fix, with the figures before and after.
-* ``release.rst``: the closure run from an empty build folder through the whole sign-off run.
+* ``closure_run.rst``: the closure run from an empty build folder through the whole sign-off run.
 * ``eco.rst``: the late-kit ECO, its trial on the closure run's database, its run on the third run's
   signed-off database, and the closing sessions that met setup at SS.
 * ``vcr_routed.png``: the routed design of the last full run, written by ``make layout-picture-routed``.
