@@ -774,14 +774,16 @@ family, or by the smallest allowed buffer or inverter of its threshold voltage
 above it where the family has none (BUFx3 for the delay buffers).
 
 The ECO works one mode and one corner a session on the routed wires,
-extracted with the scaled rules, and routes each session's changes
-incrementally before the next session reads them. The frozen database is
-first timed in every mode at SS and FF. Then the banned cells are swapped.
-Then setup, slew and capacitance are repaired in the functional mode at SS,
-slew and capacitance at FF, and hold in capture and the functional mode at FF
-and then at SS. That round is repeated once if it changed anything, and every
-mode is timed again at the end. The swaps move about 7,500 cells by a site,
-which leaves the router pins of untouched neighbours without an access point
-(DRT-1231) when it rips them up, so the session that swaps routes every signal
-net again on the global routes. Slew is repaired to 288 ps, 10% inside the limit, because
-the wires of the changed nets are only known after routing.
+extracted with the scaled rules, with placement estimates for every net that
+a session changes or finds without wires. The functional session at SS swaps
+the banned cells, legalizes them with every other cell held in place,
+repairs slew, capacitance and setup (to 3 ps), and routes the changed nets
+incrementally. Hold is then repaired in the functional and capture modes at
+FF and at SS, each endpoint under the margin with a delay buffer of its own
+in front of its pin, and the last hold session routes every net that the
+hold sessions left unrouted, so the ECO makes two routing passes. Every mode
+is then timed at SS and FF, and a miss starts one more round. A stop of the
+router on a pin without access point (DRT-1231) has the stopping instances'
+wires taken out and the route run again, a bounded number of times. Slew is
+repaired to 288 ps, 10% inside the limit, because the wires of the changed
+nets are only known after routing.

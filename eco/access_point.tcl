@@ -1,20 +1,24 @@
 # the late-kit ECO's handling of DRT-1231, as the frozen flow's route_eco.tcl handles it inline
 # (that script stays as it was signed off).
-# the router stops with DRT-1231 when it finds no access point on the pin of a net that it was not
-# asked to route, and names the pin in the log only. The instance of the last such pin, or NULL.
-proc access_point_failure {block log_file} {
+# The router stops with DRT-1231 when it finds no access point on the pin of a net that it was not
+# asked to route, and names the pins in the log only. One stop can name several pins, one a
+# worker. The instances of every such pin in the log, each once.
+proc access_point_failures {block log_file} {
   set log [open $log_file]
   set text [read $log]
   close $log
-  set inst NULL
+  set insts [dict create]
   foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     set inst_name [regsub {/[^/]+$} $pin_name ""]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
+    if {$inst ne "NULL"} {
+      dict set insts [$inst getName] $inst
+    }
   }
-  return $inst
+  return [dict values $insts]
 }
 
 # every wire of the instance's signal nets, so that the router gives its pins access points again

@@ -8,9 +8,8 @@ ECO_STAMPS := $(ECO_WORK)/stamps
 # with ECO_FROZEN_DIR=... ECO_FROZEN_STAGE= (nothing is then built).
 ECO_FROZEN_DIR ?= $(abspath $(BUILD))/flow/results/asap7/$(DESIGN)/base
 ECO_FROZEN_STAGE ?= final
-# eight threads: beside the frozen design's sign-off run (eight jobs) only during the ECO's first
-# reports and swap session, alone for the rest of it
-ECO_THREADS ?= 8
+# the ECO runs alone, ahead of both sign-off runs, and most of its time is the detailed router's
+ECO_THREADS := 14
 
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
@@ -22,8 +21,15 @@ ECO_ORFS = BANNED_CELLS=$(ECO_TECH)/banned_cells.txt $(MAKE) --no-print-director
   LAYER_PARASITICS_FILE=$(CURDIR)/eco/layer_rc.tcl RCX_RULES=$(ECO_TECH)/rcx_patterns.rules
 
 ECO_TECH_INPUTS = eco/banned_cells.tcl eco/scale_rcx.tcl
-ECO_INPUTS = eco/repair.tcl flow/setup_guard.tcl eco/access_point.tcl eco/layer_rc.tcl flow/layer_rc.tcl flow/route_extract.tcl flow/final_names.tcl \
+ECO_INPUTS = eco/eco.tcl eco/access_point.tcl eco/layer_rc.tcl flow/setup_guard.tcl flow/layer_rc.tcl \
+  flow/route_extract.tcl flow/final_names.tcl flow/config.mk flow/config_late.mk \
   constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
+# the slowest buffer that the late kit leaves (it bars BUFx2 and every hold-buffer cell)
+ECO_HOLD_BUFFER := BUFx3_ASAP7_75t_R
+
+# margins on the extracted wires, apart from the flow's hold margin for global route
+ECO_SETUP_MARGIN := 3
+ECO_HOLD_MARGIN := 10
 
 .PHONY: eco eco-tech check-eco check-eco-bad
 
@@ -47,82 +53,45 @@ $(ECO_TECH)/rcx_patterns.rules: $(ECO_STAMPS)/tech.sha256
 # the ECO reruns when the frozen database, the late kit's files or a script changes
 $(ECO_STAMPS)/eco.sha256: $(ECO_FROZEN_STAGE) $(ECO_TECH)/banned_cells.txt $(ECO_TECH)/rcx_patterns.rules FORCE
 	$(call flow_digest,$(ECO_INPUTS) $(ECO_TECH)/banned_cells.txt $(ECO_TECH)/rcx_patterns.rules \
-	  $(ECO_FROZEN_DIR)/6_final.odb $(ECO_FROZEN_DIR)/6_final.sdc,$(FLOW_DONT_USE))
+	  $(ECO_FROZEN_DIR)/6_final.odb $(ECO_FROZEN_DIR)/6_final.sdc,$(FLOW_DONT_USE) \
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
-# $(1) step, $(2) corner, $(3) mode, $(4) design, setup, hold or report, $(5) 1 to swap the banned cells first
-eco_session = ECO_DB=$(ECO_RESULTS)/5_repair.odb ECO_SPEF=$(ECO_RESULTS)/5_repair.spef \
-  SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_setup_critical.pins \
-  MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_REPAIR=$(4) ECO_SWAP=$(5) ECO_STEP=eco_$(1) ECO_SETUP_MARGIN=3 ECO_FULL_ROUTE_NETS=5000 \
-  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_$(1) CORNERS=$(2)
+# $(1) step, $(2) corner, $(3) mode, $(4) repair, hold or report, $(5) 1 to route what is left unrouted
+eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb.new ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
+  SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_setup_critical.pins ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+  MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_TASK=$(4) ECO_ROUTE=$(5) ECO_STEP=eco_$(1) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_$(1) CORNERS=$(2) \
+  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 
-# the frozen database on the late rules, one mode and one corner a session: first measured in
-# every mode, then rounds of setup, slew and capacitance at SS, slew and capacitance at FF, and
-# hold of capture and functional mode at FF and then at SS (capture times the shift paths too),
-# each routed incrementally and extracted for the next. The first session swaps the banned cells
-# ahead of its repair, on the wires that they had, which saves a routing pass. A second round
-# runs while the first changed anything, and every mode is measured at the end. The capture
-# sessions take out their own hold buffers in front of the functional setup session's near-critical
-# pins (flow/setup_guard.tcl).
-$(ECO_RESULTS)/5_repair.odb: $(ECO_STAMPS)/eco.sha256
+# The frozen database on the late rules, one mode and one corner a session. The functional
+# session at SS swaps the banned cells and repairs slew, capacitance and setup, and routes. Hold
+# is then repaired at FF and at SS, functional mode first, and the last hold session routes what
+# the others left. Every mode is reported at both corners, and a miss starts a second round.
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
 	@mkdir -p $(@D) $(ECO_REPORTS)
 	rm -f $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_setup_critical.pins
 	cp $(ECO_FROZEN_DIR)/6_final.odb $@.new
-	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_repair.spef \
+	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_route.spef \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=eco_extract
-	mv $@.new $@
-	for mode in func capture shift; do \
-	  $(call eco_session,frozen_$${mode}_slow,slow,$$mode,report,0) || exit 1; \
-	  $(call eco_session,frozen_$${mode}_fast,fast,$$mode,report,0) || exit 1; \
-	done
 	for round in 1 2; do \
-	  $(call eco_session,func_setup_$$round,slow,func,setup,$$((round == 1))) || exit 1; \
-	  $(call eco_session,func_design_$$round,fast,func,design,0) || exit 1; \
-	  $(call eco_session,capture_hold_$$round,fast,capture,hold,0) || exit 1; \
-	  $(call eco_session,func_hold_$$round,fast,func,hold,0) || exit 1; \
-	  $(call eco_session,capture_hold_slow_$$round,slow,capture,hold,0) || exit 1; \
+	  $(call eco_session,func_repair_$$round,slow,func,repair,1) || exit 1; \
+	  $(call eco_session,func_hold_fast_$$round,fast,func,hold,0) || exit 1; \
+	  $(call eco_session,capture_hold_fast_$$round,fast,capture,hold,0) || exit 1; \
 	  $(call eco_session,func_hold_slow_$$round,slow,func,hold,0) || exit 1; \
-	  grep -qs 'changed 1' $(ECO_REPORTS)/eco_*_$$round.rpt || break; \
+	  $(call eco_session,capture_hold_slow_$$round,slow,capture,hold,1) || exit 1; \
+	  for mode in func capture shift; do \
+	    $(call eco_session,$${mode}_slow_$$round,slow,$$mode,report,0) || exit 1; \
+	    $(call eco_session,$${mode}_fast_$$round,fast,$$mode,report,0) || exit 1; \
+	  done; \
+	  reports="$(foreach report,func_slow func_fast capture_slow capture_fast shift_slow shift_fast,$(ECO_REPORTS)/eco_$(report)_$$round.rpt)"; \
+	  test "$$(cat $$reports | grep -c '^miss [01]$$')" = 6 || { echo "eco: a report session gave no verdict"; exit 1; }; \
+	  grep -q '^miss 1' $$reports || break; \
+	  test $$round = 1 || { echo "eco: timing still missed after the second round"; exit 1; }; \
 	done
-	for mode in func capture shift; do \
-	  $(call eco_session,$${mode}_slow,slow,$$mode,report,0) || exit 1; \
-	  $(call eco_session,$${mode}_fast,fast,$$mode,report,0) || exit 1; \
-	done
-	grep -h -E '^eco_|^swap|round|routed again' $(ECO_REPORTS)/eco_*.rpt
-
-# the closing sessions (eco/close.tcl) on a copy of the repair sessions' database: hold buffers
-# taken out of the paths that miss setup at SS, then hold repaired in front of the endpoints that
-# need it, functional mode first, at FF and then at SS, and every mode measured at the end. They
-# run again when the repaired database or a script changes.
-ECO_CLOSE_INPUTS = eco/close.tcl eco/repair.tcl flow/setup_guard.tcl eco/access_point.tcl eco/layer_rc.tcl flow/layer_rc.tcl \
-  constraints/vcr_func.sdc constraints/vcr_shift.sdc constraints/vcr_capture.sdc
-# the slowest buffer that the late kit leaves (it bars BUFx2 and every hold-buffer cell)
-ECO_HOLD_BUFFER ?= BUFx3_ASAP7_75t_R
-
-$(ECO_STAMPS)/close.sha256: $(ECO_RESULTS)/5_repair.odb FORCE
-	$(call flow_digest,$(ECO_CLOSE_INPUTS) $(ECO_RESULTS)/5_repair.odb $(ECO_RESULTS)/5_repair.spef,ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER))
-
-# $(1) step, $(2) corner, $(3) mode, $(4) setup, hold or report
-eco_close = ECO_DB=$(ECO_RESULTS)/5_route.odb.new ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
-  SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_close_setup_critical.pins ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
-  MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_CLOSE=$(4) ECO_STEP=eco_close_$(1) ECO_SETUP_MARGIN=3 \
-  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/close.tcl RUN_LOG_NAME_STEM=eco_close_$(1) CORNERS=$(2)
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/close.sha256
-	rm -f $(ECO_REPORTS)/eco_close_*.rpt $(ECO_REPORTS)/eco_close_setup_critical.pins
-	cp $(ECO_RESULTS)/5_repair.odb $@.new
-	cp $(ECO_RESULTS)/5_repair.spef $(ECO_RESULTS)/5_route.spef
-	$(call eco_close,setup,slow,func,setup)
-	$(call eco_close,func_hold_fast,fast,func,hold)
-	$(call eco_close,capture_hold_fast,fast,capture,hold)
-	$(call eco_close,func_hold_slow,slow,func,hold)
-	$(call eco_close,capture_hold_slow,slow,capture,hold)
-	for mode in func capture shift; do \
-	  $(call eco_close,$${mode}_slow,slow,$$mode,report) || exit 1; \
-	  $(call eco_close,$${mode}_fast,fast,$$mode,report) || exit 1; \
-	done
+	grep -h -E '^eco_|^swap|hold buffers|detailed route|no access point' $(ECO_REPORTS)/eco_*.rpt
 	cp $(ECO_FROZEN_DIR)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	mv $@.new $@
-	grep -h -E '^eco_close|hold buffer|hold endpoint|routed again' $(ECO_REPORTS)/eco_close_*.rpt
 
 # fill, names, database, netlist, SPEF on the late rules, and GDS, as the frozen flow finishes
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
