@@ -100,6 +100,34 @@ columns stay empty until global and detailed routing have run.
      - (unchanged)
      - 0 at routing, 0 judged markers in the deck
      - 17,965
+   * - fourth run, first pass (chains by clock leaf, 9 ps hold margin)
+     - ``7190163``
+     - GDS and sign-off; SIGNOFF FAIL on equivalence (one register cut off by the chain script) and
+       the bench on the final netlist
+     - +5.6
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 at routing, 0 judged markers in the deck
+     - 17,965
+   * - fourth run, second pass (chain script fixed, hold at SS at global route)
+     - ``7190163``
+     - GDS and sign-off, SIGNOFF PASS for ``vcr``, extracted parasitics
+     - +2.3
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 at routing, 0 judged markers in the deck
+     - 17,965
+   * - one-pass ECO trial on release 1.0's database
+     - ``7190163``
+     - ECO, first detailed route, stopped on DRT-1231 twice
+     - +3.4 (estimated before routing)
+     - 0
+     - +20.6 (SS)
+     - (unchanged)
+     - stopped
+     - 17,965
 
 Records
 -------
@@ -116,6 +144,9 @@ Records
 * ``closure_run.rst``: the closure run from an empty build folder through the whole sign-off run.
 * ``eco.rst``: the late-kit ECO, its trial on the closure run's database, its run on the third run's
   signed-off database, and the closing sessions that met setup at SS.
+* ``fourth_run.rst``: release 1.0's hold buffers classified, the chains stitched again by clock leaf,
+  the derived hold margin and the ``eg_ready`` distribution in the fourth run from an empty build
+  folder, and the one-pass ECO's first trial.
 * ``vcr_routed.png``: the routed design of the last full run, written by ``make layout-picture-routed``.
 * ``second_run.rst``: the second run from an empty build folder through the whole sign-off run (flow of
   ``7190566``): clock pin slew at TT closed, setup and slew missed on the ``eg_ready`` path after the routed

@@ -4,20 +4,20 @@ vcr,bench_workload_cycles,5000
 vcr,bench_workload_end_ns,6734
 vcr,bench_workload_headers,5000
 vcr,bench_workload_start_ns,2029
-vcr,cell_area_um2,8723.26
+vcr,cell_area_um2,8450.17
 vcr,core_area_um2,35928
 vcr,die_area_um2,37629.8
 vcr,excepted_endpoints,18
 vcr,exceptions,11
-vcr,hold_slack_ns,0.007427
+vcr,hold_slack_ns,0.002023
 vcr,max_delays_ns,10.9412
 vcr,period_ns,0.941176
-vcr,power_mw,140.716
-vcr,setup_slack_ns,0.002561
+vcr,power_mw,140.444
+vcr,setup_slack_ns,0.002326
 vcr,synth_cells,48412
 vcr,throughput_mheaders_per_s,1062.5
 vcr,timed_endpoints,77760
-vcr,wire_length_um,526295
+vcr,wire_length_um,524542
 vcr_eco,bench_idle_latency_cycles,8
 vcr_eco,bench_workload_cycles,5000
 vcr_eco,bench_workload_end_ns,6734

@@ -43,8 +43,31 @@ The late-kit ECO (`make eco`, `runs/eco.rst`) works on the signed-off database:
 - Its closing sessions take out the hold buffer that its functional hold repair had put on the
   `eg_ready` input trunk, and give the two endpoints that needed the delay a buffer of their own.
 
-The figures below are the frozen design's, from the third run. The ECO database's figures follow
-the table.
+### Work toward release 1.1
+
+The flow and the ECO at the current commit are not yet signed off; release 1.0 stays the release.
+The work recovers the hold buffers at their cause and makes the ECO one sequence, so that one
+`make signoff` from an empty `build/` can finish in a working session (`runs/fourth_run.rst`):
+
+- Release 1.0's 4,939 hold buffers were classified: 4,228 sat on scan inputs fed from a flop on
+  another clock gate or leaf, since the chains were stitched before the tree existed, 590 on data
+  inputs from ports (the specification's 0 ps minimum input delay) and 92 on macro inputs.
+- The chains are now stitched again by clock leaf after the tree, the hold margin is 9 ps, derived in
+  `doc/plan.rst` (section Hold margin), hold buffers stay off near-critical functional paths (the
+  endpoints get a buffer of their own), and the wide `eg_ready` selects are split by location.
+- The fourth run's first pass failed equivalence on one register, which the chain script's walk to
+  `scan_out` had cut off. With that fixed, its second pass (the flow of `711dfd0`) gave **SIGNOFF PASS**
+  for `vcr` (28 checks), with 1,056 hold buffers and 51,015 cells (1.0: 4,939 and 54,831), setup
+  +2.3 ps at SS (the ingress type paths from `ig_hdr[123]`, behind two hold buffers on that input),
+  the worst `eg_ready` path at +34.9 ps (1.0: +2.6 ps), hold +2.0 ps at FF, 140.4 mW. The routed ECO
+  found nothing to repair, and the frozen flow's stages summed to about 1 h 27 min on 14 threads
+  (1.0: 4 h 07 min). The two passes were separate `make` runs, not one `make signoff`.
+- The late-kit ECO is now one script, `eco/eco.tcl`. Its trial on release 1.0's database stopped in its
+  first detailed route on DRT-1231, and it has not yet run to the end on any database, so `vcr_eco`
+  is not signed off with the current flow.
+
+The figures below are release 1.0's frozen design's, from the third run. The ECO database's figures
+follow the table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,20 +110,21 @@ Late-kit ECO database (`vcr_eco`), from the `make signoff` of `c30d75b`:
 
 ## Known weaknesses
 
-- Setup at SS has 2.6 ps of margin, on the `eg_ready` input path. That path still carries a hold buffer that
+- In release 1.0, setup at SS has 2.6 ps of margin, on the `eg_ready` input path. That path still carries a hold buffer that
   the capture-mode session put in at global route (`hold10794`), which that session cannot see is
   setup-critical in the functional mode; the routed ECO's setup guard covers only its own sessions. The same
   port drives a net of 104 loads from one BUFx24 (`place7316`), which the design repair leaves as one wire, as
   it has no fanout limit. In the second run a reroute of that net gave 331.2 ps of slew and -44.8 ps of
   setup (`runs/second_run.rst`); in the third it has 173 ps of setup margin at FF and meets the slew limit.
-- Hold buffers. The final database holds 4,939, most of them lifting endpoints that already met hold up to the
+  The flow at the current commit keeps hold buffers off such paths and splits that net by location.
+- Hold buffers. Release 1.0's final database holds 4,939, most of them lifting endpoints that already met hold up to the
   flow's 10 ps margin. In the second run the capture-mode session at global route took 2 h 14 min on 8
   threads for 3,208 buffers, since on the incremental global routes every buffer reroutes its nets before the
   next one is chosen (one endpoint every 2.7 s). The global-route hold sessions now repair on placement
   estimates first and then, on the routes, only what is left under the margin: in the third run the
   capture session put in 4,232 buffers on the estimates and 444 on the routes, the functional session then
   found nothing to repair, and the whole global-route stage took 35 minutes. The global-route sessions put
-  in 4,676 buffers, against 4,436 in the second run.
+  in 4,676 buffers, against 4,436 in the second run. The fourth run's first pass ended with 1,048.
 - The router stops with DRT-1231 (no access point) on pins that an incremental route did not touch. The
   routed ECO then routes that instance's nets again and repeats the route, which in the third run cost two
   extra router passes, about an hour of the routed ECO's 1 h 58 min. The whole flow took 4 h 8 min on eight
@@ -115,22 +139,25 @@ Late-kit ECO database (`vcr_eco`), from the `make signoff` of `c30d75b`:
   mutant survivors are shown there to change no output. The RTL is frozen with it.
 - The clock wires on M5 and M6 have double spacing but the minimum width, because the kit's width table has no
   double width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on M6).
-- The late-kit ECO meets setup at SS by 3.4 ps. The `eg_ready` enable net of 104 loads is still one net from
+- Release 1.0's late-kit ECO meets setup at SS by 3.4 ps. The `eg_ready` enable net of 104 loads is still one net from
   one BUFx24. The ECO's repair sessions (`eco/repair.tcl`) time the nets that they change on wire load
   models, since they have no placement estimate (EST-0027 in their logs). Their second setup session
   estimated +3.1 ps and read -18.0 ps once routed. The closing sessions (`eco/close.tcl`) estimate changed
   nets on placement and read every other net on its extracted wires. `eco/repair.tcl` is left as it ran,
-  since changing it would rerun the whole ECO (about 3.5 h).
-- The ECO's functional hold session at FF repairs hold on the driver's net, so one buffer put in for two
+  since changing it would rerun the whole ECO (about 3.5 h). Both scripts are replaced by `eco/eco.tcl` at the
+  current commit and stay at `c30d75b`.
+- Release 1.0's ECO functional hold session at FF repairs hold on the driver's net, so one buffer put in for two
   short paths slowed every path behind it. The setup guard covers the test modes' sessions only. The closing
   sessions undo this case and buffer the endpoints instead. The repair sessions themselves still work the
   old way.
 - In the ECO database, skew among flops is 56.8 ps at SS and 54.8 ps at FF, over the design's 50 ps
   budget. At FF the latest macro clock pin is 1.4 ps after the flops' mean, against the design's
   budget of 0. The specification's limits (80 ps, 350 ps) are met.
-- `eco/close.tcl` repeats the placement, routing and extraction steps of `eco/repair.tcl` (and its
-  DRT-1231 retry, which `flow/route_eco.tcl` also has). The shared steps are not moved into one file,
-  because both of the other scripts are in digests of databases that were signed off.
+- Every incremental detailed route walks the whole die, however few nets changed, and after thousands
+  of swapped cells it stops on DRT-1231 on pins of nets that it was not asked to route. This sets the
+  late-kit ECO's run time, which has not yet been measured to the end with `eco/eco.tcl`.
+- `eco/eco.tcl` and `flow/route_eco.tcl` each have their own routing and DRT-1231 steps, so that a change
+  to the ECO does not rerun the frozen flow.
 
 ## RTL freeze
 
@@ -156,8 +183,8 @@ repository.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages through fill, GDS and the final netlist; a stage reruns when the content of its inputs changes, and each saves its database. `make route` ends with the routed ECO, which repairs every mode at SS and FF on the extracted wires |
 | `make cell-counts` | the standard cells of every stage's database, with the buffers, hold buffers and clock cells added |
 | `make views`, `make views-eco`, `make views-check-bad` | the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of each mode) of the signed-off and of the ECO database, their check, and the check on a set with a view missing, which must fail |
-| `make signoff` | the flow to GDS (from an empty `build/`, every stage), then `signoff run signoff/vcr.toml` with every check, mode and corner, and the project's own checks below, each with its run on a spoiled input; beside it the late-kit ECO and `signoff run signoff/vcr_eco.toml` with the ECO's own checks. It succeeds only when both give SIGNOFF PASS |
-| `make eco`, `make check-eco`, `make check-eco-bad` | the late-kit ECO on the flow's final database: banned-cell list and scaled RC by script, swap and repair sessions (`eco/repair.tcl`), closing sessions (`eco/close.tcl`), fill, netlist, SPEF and GDS under `build/eco`; the count of banned instances and changed cells against the frozen database, and the same on a spoiled copy, which must fail |
+| `make signoff` | the flow to GDS (from an empty `build/`, every stage), then the late-kit ECO alone, then side by side `signoff run signoff/vcr.toml` and `signoff run signoff/vcr_eco.toml` with every check, mode and corner, each followed by the project's own checks below, each with its run on a spoiled input. It succeeds only when both give SIGNOFF PASS |
+| `make eco`, `make check-eco`, `make check-eco-bad` | the late-kit ECO on the flow's final database: banned-cell list and scaled RC by script, then `eco/eco.tcl` one mode and corner a session (swaps and setup at SS, hold at FF and SS, reports), fill, netlist, SPEF and GDS under `build/eco`; the count of banned instances and changed cells against the frozen database, and the same on a spoiled copy, which must fail |
 | `make check-scan`, `make check-scan-bad` | a pattern shifted through every scan chain of the final netlist in Icarus, and the same on a netlist with one cut scan input, which must fail |
 | `make check-clock`, `make check-clock-bad` | insertion and skew over flops and macro clock pins at SS and FF, one corner a session, and the same on a spoiled tree |
 | `make check-threshold`, `make check-outline` (each with `-bad`) | the SLVT share of cells, and the utilization and aspect of the outline |
