@@ -11,7 +11,7 @@ scheduler under per-VC credits. An AXI4-Lite slave loads the tables. The block i
 
 ![routed design](runs/vcr_routed.png)
 
-The picture shows the routed design of the third full run: twelve table banks in two rows in the west, nine
+The picture shows the routed design of the fourth run (second pass): twelve table banks in two rows in the west, nine
 queue macros continuing the rows east, the placed logic in the central band (fill, taps and decaps left out),
 and the clock wires on M5 and M6 in orange, with the trunk rising from the `clk` pin at the middle of the south
 edge.
