@@ -741,8 +741,9 @@ endpoint repaired to the margin at about 0.6 ps or more at sign-off. Release
 then gives an endpoint under 2 ps a delay buffer of its own, in front of its
 pin, so that no other path is slowed. A hold buffer never stays on a
 near-critical functional path: each session's buffers that feed a pin within
-50 ps of failing functional setup at SS come out again, and the endpoints
-that needed them get a buffer of their own.
+100 ps of failing functional setup at SS (the reach of three hold buffers)
+come out again, and the endpoints that needed them get a buffer of their
+own. Global route ends with the functional mode's setup at SS again.
 
 
 Late kit update

@@ -6,11 +6,13 @@
 # slack, and setup went to -7.6 ps. The functional setup session therefore lists the load pins of the
 # worst path to every endpoint within 50 ps of failing setup at SS, and a test mode's hold session
 # takes out again every buffer of its own that feeds one of those pins, splicing its loads back onto
-# its input net. One hold buffer adds up to 35 ps at SS (BUFx2 in that run), hence the 50 ps.
-# Marking the nets dont-touch was tried first and does not stop the hold repair: on a copy of that
-# run's database it still put buffers in front of 8 listed pins.
+# its input net. One hold buffer adds up to 40 ps at SS (BUFx2), and the repair strings up to three
+# on an input port, hence 100 ps: in the fourth run two of them on ig_hdr[123] took the ingress type
+# paths, outside a 50 ps list, from over +50 ps to -30 ps. Marking the nets dont-touch was tried first and
+# does not stop the hold repair: on a copy of the second run's database it still put buffers in
+# front of 8 listed pins.
 
-set ::setup_guard_ps 50
+set ::setup_guard_ps 100
 
 proc setup_guard_is_func {} {
   return [string match *vcr_func.sdc $::env(MODE_SDC)]

@@ -106,7 +106,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
 # repair after global routing, one mode and one corner a session, because OpenSTA mixes the control
 # clock's source latency between corners loaded together: setup of the functional mode at SS,
 # then hold of capture, shift and functional mode at FF, then of capture and functional mode at SS,
-# where shift paths between leaves see more skew, and shift setup is reported at the end. The
+# where shift paths between leaves see more skew, then setup of the functional mode at SS again,
+# and shift setup is reported at the end. The
 # routed ECO repeats the repair on extracted wires until no mode fails.
 mode_repair = REPAIR_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb REPAIR_DB_OUT=$(FLOW_RESULTS)/5_1_grt.odb \
   MODE_SDC=$(3) REPAIR=$(4) REPAIR_STEP=5_1_$(1) SETUP_CRITICAL_PINS=$(FLOW_REPORTS)/5_1_setup_critical.pins \
@@ -121,6 +122,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sha256
 	$(call mode_repair,func_hold_1,fast,$(CURDIR)/constraints/vcr_func.sdc,hold)
 	$(call mode_repair,capture_hold_slow_1,slow,$(CURDIR)/constraints/vcr_capture.sdc,hold)
 	$(call mode_repair,func_hold_slow_1,slow,$(CURDIR)/constraints/vcr_func.sdc,hold)
+	$(call mode_repair,func_setup_2,slow,$(CURDIR)/constraints/vcr_func.sdc,setup)
 	$(call mode_repair,shift_setup,slow,$(CURDIR)/constraints/vcr_shift.sdc,report)
 	cat $(FLOW_REPORTS)/5_1_*.summary | grep -v '^violations'
 
