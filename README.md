@@ -62,6 +62,8 @@ The work recovers the hold buffers at their cause and makes the ECO one sequence
   the worst `eg_ready` path at +34.9 ps (1.0: +2.6 ps), hold +2.0 ps at FF, 140.4 mW. The routed ECO
   found nothing to repair, and the frozen flow's stages summed to about 1 h 27 min on 14 threads
   (1.0: 4 h 07 min). The two passes were separate `make` runs, not one `make signoff`.
+- Since that run, the near-critical list for hold repair reaches 100 ps and global route ends with a
+  second functional setup session, against the hold buffers on `ig_hdr[123]`; these have not run yet.
 - The late-kit ECO is now one script, `eco/eco.tcl`. Its trial on release 1.0's database stopped in its
   first detailed route on DRT-1231, and it has not yet run to the end on any database, so `vcr_eco`
   is not signed off with the current flow.
