@@ -335,3 +335,34 @@ Every incremental detailed route on this design walks the whole die, however few
 minutes an iteration on 8 threads in release 1.0's routed ECO for 263 buffers), and every one of the ECO trial's
 three calls after thousands of swaps hit DRT-1231. The ECO's run time is therefore set by the number
 of routing calls and by the swaps' moves, and it has not yet been measured to the end.
+
+One-pass ECO on the fourth run's database
+-----------------------------------------
+
+``make eco`` (14 threads, alone once the frozen sign-off had ended) on the second pass's database.
+Its functional session at SS::
+
+   eco_func_repair_1 slow before: setup -17.7 ps tns -71.8 ps on 13 endpoints, hold 17.3 ps on 0 endpoints, slew 4, capacitance 0, unrouted 0
+   swap BUFx2_ASAP7_75t_L            to BUFx3_ASAP7_75t_L              2115
+   swap BUFx2_ASAP7_75t_SL           to BUFx3_ASAP7_75t_SL               15
+   swap CKINVDCx5p33_ASAP7_75t_SL    to CKINVDCx6p67_ASAP7_75t_SL        10
+   swap CKINVDCx5p33_ASAP7_75t_L     to CKINVDCx6p67_ASAP7_75t_L          1
+   swap BUFx2_ASAP7_75t_R            to BUFx3_ASAP7_75t_R              1056
+   eco_func_repair_1 slow estimated: setup 4.4 ps tns 0.0 ps on 0 endpoints, hold 19.0 ps on 0 endpoints, slew 0, capacitance 0, unrouted 3
+   5306 nets changed, 5306 nets without wires
+   detailed route 1: 5306 nets, 1756 s
+   no access point on a pin of u_order.entry_tag\[1492\]$_DFFE_PP_: its nets routed again
+   detailed route 2: 5311 nets, 1507 s
+   no access point on a pin of u_order.entry_tag\[2224\]$_DFFE_PP_: its nets routed again
+   detailed route 3: 5316 nets, 1423 s
+   eco_func_repair_1 slow after: setup -10.8 ps tns -10.8 ps on 1 endpoints, hold 8.6 ps on 0 endpoints, slew 0, capacitance 0, unrouted 0
+
+Both stops came at the start of the router's third iteration, on the scan enable pin of a scoreboard
+flop whose nets had not been changed. The third call did not stop, but it ran all 64 iterations and
+ended with 751 violations. Setup at SS, estimated at +4.4 ps, read -10.8 ps once routed, on
+``u_map.ev_uncorr`` (the ECC path, +3.4 ps in release 1.0's ECO). The hold sessions then gave 125
+endpoints at FF in the functional mode, 84 in the capture mode and 1 at SS a buffer of their own,
+on placement estimates, and the last hold session was routing their 407 nets when this was written.
+Whatever it ends with, the setup miss needs the ECO's second round, so the ECO has not met its
+targets here, and its run so far took over two hours, about 80 minutes of it in the three routing
+calls of the first session.
