@@ -358,7 +358,11 @@ Its functional session at SS::
    eco_func_repair_1 slow after: setup -10.8 ps tns -10.8 ps on 1 endpoints, hold 8.6 ps on 0 endpoints, slew 0, capacitance 0, unrouted 0
 
 Both stops came at the start of the router's third iteration, on the scan enable pin of a scoreboard
-flop whose nets had not been changed. The third call did not stop, but it ran all 64 iterations and
+flop whose nets had not been changed. Neither flop had a swapped, moved or new cell within 3 um in
+its row or the rows beside it (both sit between clock gates and other scoreboard flops, all where the
+frozen database has them); only the fill had been taken out. So the stops do not come from moved
+neighbours, as release 1.0's record supposed, and routing the neighbours' nets again would not
+prevent them. The third call did not stop, but it ran all 64 iterations and
 ended with 751 violations. Setup at SS, estimated at +4.4 ps, read -10.8 ps once routed, on
 ``u_map.ev_uncorr`` (the ECC path, +3.4 ps in release 1.0's ECO). The hold sessions then gave 125
 endpoints at FF in the functional mode, 84 in the capture mode and 1 at SS a buffer of their own,
