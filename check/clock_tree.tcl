@@ -17,14 +17,6 @@ foreach file [list $::env(CLOCK_DB) $::env(CLOCK_SDC) $::env(LAYER_PARASITICS_FI
 read_db $::env(CLOCK_DB)
 foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
 
-# functional mode with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-
-# the targets hold with OCV, so insertion and skew keep the mode's derates. Every figure is the
-# late arrival of the rising edge.
-
 # parasitics
 if {$spef ne ""} {
   read_spef $spef
@@ -34,6 +26,14 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+# functional mode with the tree built, read after the wires as in sign-off
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# the targets hold with OCV, so insertion and skew keep the mode's derates. Every figure is the
+# late arrival of the rising edge.
 
 # full timing update before the arrivals are read
 sta::worst_slack_cmd max

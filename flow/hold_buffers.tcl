@@ -4,10 +4,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(COUNTED_DB)
 set block [ord::get_db_block]
 
+read_spef $::env(COUNTED_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(COUNTED_SPEF)
 
 # the session that put a buffer in is in its name (hold_<session>_<n>). A database from before the
 # flow named them (hold<n>) gives the sessions as name:count pairs in HOLD_SESSIONS, in the order

@@ -3,15 +3,15 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TIMED_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 if {$::env(TIMED_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
 } else {
   read_spef $::env(TIMED_PARASITICS)
 }
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 # hold slack of every endpoint within 50 ps, one "pin slack" line each, in ps
 set out [open $::env(SLACK_TABLE).new w]

@@ -5,12 +5,15 @@ source [file join [file dirname [info script]] setup_guard.tcl]
 source [file join [file dirname [info script]] hold_endpoints.tcl]
 read_db $::env(REPAIR_DB_IN)
 
-# one mode and one corner a session, since constraints cannot be unloaded and a second corner
-# mixes the control clock's source latency between the two
+# One mode and one corner a session, since constraints cannot be unloaded and a second corner
+# mixes the control clock's source latency between the two. The constraints choose the port
+# reference register from the clock arrivals when they are read, so the wires are estimated
+# first. The global router needs the clocks, so its own estimate comes later.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -5,6 +5,8 @@ read_db $::env(RESULTS_DIR)/$::env(TIMED_DB)
 
 # once the tree is built, port delays count from the mean flop arrival and clocks are propagated
 set built [expr {[llength [get_cells -quiet clk_trunk_root]] > 0}]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 if {$built} {
   set ::clock_tree_built 1
 }
@@ -12,8 +14,6 @@ read_sdc $::env(MODE_SDC)
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 sta::redirect_file_begin $::env(REPORTS_DIR)/[file rootname $::env(TIMED_DB)]_$mode.rpt

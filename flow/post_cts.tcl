@@ -4,7 +4,9 @@ foreach iterm $::vcr_root_sinks {
 }
 
 # port delays count from the mean clock arrival at the registers, which exists only once the
-# tree is built, so the constraints are read again before timing repair.
+# tree is built, so the constraints are read again before timing repair. The tree's wires are
+# estimated first, since the reference register is chosen when the constraints are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(VCR_FUNC_SDC)
 

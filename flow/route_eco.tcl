@@ -5,14 +5,15 @@ source [file join [file dirname [info script]] setup_guard.tcl]
 source [file join [file dirname [info script]] hold_endpoints.tcl]
 read_db $::env(ECO_DB)
 
-# one mode and one corner a session, on the wires as extracted. The kit has one RC model, so a
-# single extraction serves both corners.
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+# One mode and one corner a session, on the wires as extracted. The kit has one RC model, so a
+# single extraction serves both corners. The wires are read before the constraints, which choose
+# the port reference register from the clock arrivals, as in sign-off.
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 
 proc violations {kind {slack_max 0}} {
   llength [find_timing_paths -path_delay $kind -group_path_count 20000 -endpoint_path_count 1 -slack_max $slack_max]

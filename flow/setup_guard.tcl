@@ -1,16 +1,12 @@
-# Functional setup guard for hold repair in the test modes.
+# Functional setup guard for hold repair.
 #
-# A hold session in the capture or shift mode sees 6 ns or more of setup slack on every path, so its
-# repair may put hold buffers on a path that the functional mode needs at full speed. In the second
-# full run a capture session put one on the eg_ready input path, which had 1.2 ps of functional setup
-# slack, and setup went to -7.6 ps. The functional setup session therefore lists the load pins of the
-# worst path to every endpoint within 50 ps of failing setup at SS, and a test mode's hold session
-# takes out again every buffer of its own that feeds one of those pins, splicing its loads back onto
-# its input net. One hold buffer adds up to 40 ps at SS (BUFx2), and the repair strings up to three
-# on an input port, hence 100 ps: in the fourth run two of them on ig_hdr[123] took the ingress type
-# paths, outside a 50 ps list, from over +50 ps to -30 ps. Marking the nets dont-touch was tried first and
-# does not stop the hold repair: on a copy of the second run's database it still put buffers in
-# front of 8 listed pins.
+# A hold session sees up to 6 ns of setup slack in the test modes, and its repair may put hold
+# buffers on a path that the functional mode needs at full speed. The functional setup session
+# therefore lists the load pins of the worst path to every endpoint within 100 ps of failing setup
+# at SS, and a hold session takes out again every buffer of its own that feeds one of those pins,
+# splicing its loads back onto its input net. One hold buffer adds up to 40 ps at SS (BUFx2) and the
+# repair strings up to three on an input port, hence 100 ps. Marking the nets dont-touch does not
+# stop the hold repair, so the buffers are taken out after it.
 
 set ::setup_guard_ps 100
 

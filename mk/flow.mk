@@ -134,7 +134,7 @@ $(FLOW_RESULTS)/5_4_routed.odb: $(FLOW_STAMPS)/route.sha256
 # the last violations are repaired on the routed database, one mode and one corner a session on
 # the extracted wires, each repair routed incrementally: setup of the functional mode at SS, then
 # hold of capture and functional mode at FF and at SS (capture times the shift paths too). The setup
-# session lists the load pins of paths within 50 ps of failing functional setup, and the capture
+# session lists the load pins of paths within 100 ps of failing functional setup, and the hold
 # sessions take out their own hold buffers in front of them (flow/setup_guard.tcl). Rounds repeat,
 # up to four, while any session changed the database: with two, a second-round setup session that
 # made the design worse had no session after it. Every mode is reported at the end.

@@ -1,4 +1,4 @@
-foreach name {VIEWS_DB VIEWS_LIBS VIEWS_MODE_SDC VIEWS_OUT} {
+foreach name {VIEWS_DB VIEWS_LIBS VIEWS_SPEF VIEWS_MODE_SDC VIEWS_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "error: $name is not set"
     exit 1
@@ -9,6 +9,10 @@ foreach name {VIEWS_DB VIEWS_LIBS VIEWS_MODE_SDC VIEWS_OUT} {
 # from the mean clock arrival stand as numbers and the file needs no helper script
 read_db $::env(VIEWS_DB)
 foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
+
+# The reference register is chosen when the constraints are read, so the extracted wires come
+# first, as in sign-off. Otherwise the choice is made without the tree's wires.
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
