@@ -11,13 +11,20 @@ if {$task ni {repair hold report}} {
   error "eco: ECO_TASK is '$task', not repair, hold or report"
 }
 
-# one mode and one corner a session: with two corners loaded, the control clock's source
-# latency is mixed between them.
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# estimate first and read the extracted wires over it. Without the estimate, nets that the
+# session changes are timed on wire load models (EST-0027).
+estimate_parasitics -placement
+read_spef $::env(ECO_SPEF)
+
+# One mode and one corner a session: with two corners loaded, the control clock's source latency
+# is mixed between them. The constraints come after the wires, since they choose the port
+# reference register from the clock arrivals, as in sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
 
 # the database holds guides, so the global router's callbacks act on every change. They crash
 # on the first one unless the router is set up in the session.
@@ -25,11 +32,6 @@ if {$task ne "report"} {
   remove_fillers
   global_route -start_incremental
 }
-
-# estimate first and read the extracted wires over it. Without the estimate, nets that the
-# session changes are timed on wire load models (EST-0027).
-estimate_parasitics -placement
-read_spef $::env(ECO_SPEF)
 
 proc unrouted_nets {} {
   set nets {}
@@ -322,10 +324,23 @@ if {$task ne "report"} {
   set unrouted [llength [unrouted_nets]]
   puts $report "[llength $changed] nets changed, $unrouted nets without wires"
 
-  # on DRT-1231 (a pin without access point on a net that was not to be routed) only the
-  # wires of the instances that the stop names are taken out before the next try, at most three
-  # times. A full reroute took an hour.
-  if {$unrouted && [env_var_equals ECO_ROUTE 1]} {
+  # After the swaps every signal net is routed again on its guides (ECO_ROUTE all), since
+  # incremental calls on thousands of changed nets stopped on DRT-1231 at pins that they were not
+  # asked to route, and one that went on ended with violations. Later, smaller changes are routed
+  # incrementally (ECO_ROUTE 1). On DRT-1231 (a pin without access point on a net that was not to
+  # be routed) only the wires of the instances that the stop names are taken out before the next
+  # try, at most three times.
+  set route_all [env_var_equals ECO_ROUTE all]
+  if {$route_all} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set unrouted [llength [unrouted_nets]]
+    puts $report "every signal net routed again: $unrouted nets without wires"
+  }
+  if {$unrouted && ($route_all || [env_var_equals ECO_ROUTE 1])} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/${step}_drc.rpt -verbose 1]
     set attempts 0
     set handled [dict create]

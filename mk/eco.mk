@@ -27,8 +27,10 @@ ECO_INPUTS = eco/eco.tcl eco/access_point.tcl eco/layer_rc.tcl flow/setup_guard.
 # the slowest buffer that the late kit leaves (it bars BUFx2 and every hold-buffer cell)
 ECO_HOLD_BUFFER := BUFx3_ASAP7_75t_R
 
-# margins on the extracted wires, apart from the flow's hold margin for global route
-ECO_SETUP_MARGIN := 3
+# Margins, apart from the flow's hold margin for global route. The setup margin covers part of the
+# difference between the changed nets' placement estimates and their routes, which has reached
+# 15 ps at SS, and the second round repairs the rest on extracted wires.
+ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 
 .PHONY: eco eco-tech check-eco check-eco-bad
@@ -56,7 +58,8 @@ $(ECO_STAMPS)/eco.sha256: $(ECO_FROZEN_STAGE) $(ECO_TECH)/banned_cells.txt $(ECO
 	  $(ECO_FROZEN_DIR)/6_final.odb $(ECO_FROZEN_DIR)/6_final.sdc,$(FLOW_DONT_USE) \
 	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
-# $(1) step, $(2) corner, $(3) mode, $(4) repair, hold or report, $(5) 1 to route what is left unrouted
+# $(1) step, $(2) corner, $(3) mode, $(4) repair, hold or report, $(5) 1 to route what is left
+# unrouted, all to route every signal net again, 0 to leave the changed nets on estimates
 eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb.new ECO_SPEF=$(ECO_RESULTS)/5_route.spef \
   SETUP_CRITICAL_PINS=$(ECO_REPORTS)/eco_setup_critical.pins ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
   MODE_SDC=$(CURDIR)/constraints/vcr_$(3).sdc ECO_TASK=$(4) ECO_ROUTE=$(5) ECO_STEP=eco_$(1) \
@@ -65,9 +68,11 @@ eco_session = ECO_DB=$(ECO_RESULTS)/5_route.odb.new ECO_SPEF=$(ECO_RESULTS)/5_ro
   HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 
 # The frozen database on the late rules, one mode and one corner a session. The functional
-# session at SS swaps the banned cells and repairs slew, capacitance and setup, and routes. Hold
-# is then repaired at FF and at SS, functional mode first, and the last hold session routes what
-# the others left. Every mode is reported at both corners, and a miss starts a second round.
+# session at SS swaps the banned cells and repairs slew, capacitance and setup. Hold is then
+# repaired at FF and at SS, functional mode first, all on placement estimates for the changed
+# nets, and the last hold session routes. In the first round, which holds the swaps, it routes
+# every signal net again, and in the second only what the round changed. Every mode is reported
+# at both corners, six sessions side by side, and a miss starts a second round.
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
 	@mkdir -p $(@D) $(ECO_REPORTS)
 	rm -f $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_setup_critical.pins
@@ -75,15 +80,18 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sha256
 	ROUTED_DB=$@.new ROUTED_SPEF=$(ECO_RESULTS)/5_route.spef \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	for round in 1 2; do \
-	  $(call eco_session,func_repair_$$round,slow,func,repair,1) || exit 1; \
+	  route=$$(test $$round = 1 && echo all || echo 1); \
+	  $(call eco_session,func_repair_$$round,slow,func,repair,0) || exit 1; \
 	  $(call eco_session,func_hold_fast_$$round,fast,func,hold,0) || exit 1; \
 	  $(call eco_session,capture_hold_fast_$$round,fast,capture,hold,0) || exit 1; \
 	  $(call eco_session,func_hold_slow_$$round,slow,func,hold,0) || exit 1; \
-	  $(call eco_session,capture_hold_slow_$$round,slow,capture,hold,1) || exit 1; \
+	  $(call eco_session,capture_hold_slow_$$round,slow,capture,hold,$$route) || exit 1; \
 	  for mode in func capture shift; do \
-	    $(call eco_session,$${mode}_slow_$$round,slow,$$mode,report,0) || exit 1; \
-	    $(call eco_session,$${mode}_fast_$$round,fast,$$mode,report,0) || exit 1; \
+	    for corner in slow fast; do \
+	      $(call eco_session,$${mode}_$${corner}_$$round,$$corner,$$mode,report,0) > /dev/null & \
+	    done; \
 	  done; \
+	  wait; \
 	  reports="$(foreach report,func_slow func_fast capture_slow capture_fast shift_slow shift_fast,$(ECO_REPORTS)/eco_$(report)_$$round.rpt)"; \
 	  test "$$(cat $$reports | grep -c '^miss [01]$$')" = 6 || { echo "eco: a report session gave no verdict"; exit 1; }; \
 	  grep -q '^miss 1' $$reports || break; \
