@@ -632,21 +632,20 @@ Ingress
 The transaction layer presents a header on ``ig_valid``, ``ig_hdr`` and
 ``ig_sb`` and holds it until ``ig_ready`` takes it. Beside that handshake it
 must obey ``ig_stop``, one bit per type (bit 0 posted, 1 non-posted,
-2 completion). While ``ig_stop[t]`` is 1 it presents no new header of type t,
-and a header already presented may stay.
+2 completion), as *Jubbah-VCR ports and registers*, section Ingress,
+specifies it.
 
-``ig_stop`` is registered with a margin of two places. One covers the header
-accepted at the edge that raises it, and the other one header that the sender
-presents in the following cycle because it decided on it before it saw
-``ig_stop``. The sender may therefore take ``ig_stop`` from the pin into the
-logic that sets its ``ig_valid`` register, which reacts at the next edge. A
-sender that registers ``ig_stop`` once more before that logic reacts a cycle
-later and can present one header too many. That header, like any header sent
-against ``ig_stop``, is still handled correctly, but it waits in MAP for room
-and blocks every type behind it, so a blocked non-posted queue then holds up
-posted headers and completions, which the PCI Express Base Specification,
-section 2.4.1 (Transaction Ordering Rules), requires to pass it.
-``ig_ready`` and ``ig_stop`` leave the sender 470 ps of the period.
+The rule allows one new header of a type in the first cycle in which its
+``ig_stop`` bit is 1. That is the header that a registered sender decided on
+before it saw ``ig_stop``, and the margin of ``ig_stop`` keeps a queue place
+for it. The sender may therefore take ``ig_stop`` from the pin into the logic
+that sets its ``ig_valid`` register, which reacts at the next edge. A sender
+that registers ``ig_stop`` once more before that logic reacts a cycle later
+and can present a second header. That header, like any header sent against
+``ig_stop``, is still handled correctly, but it waits in MAP for room and
+blocks every type behind it, so a blocked non-posted queue then holds up
+posted headers and completions. ``ig_ready`` and ``ig_stop`` leave the sender
+470 ps of the period.
 
 
 Egress and credits

@@ -68,8 +68,8 @@ Ports
      - out
      - 3
      - core
-     - Per type, the sender must not present a new header of that type
-       (bit 0 posted, 1 non-posted, 2 completion). Register.
+     - Per type, asks the sender to stop presenting new headers of that
+       type (bit 0 posted, 1 non-posted, 2 completion). Register.
    * - ``eg_valid``
      - out
      - 1
@@ -207,14 +207,15 @@ Resets
 ``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Each
 is synchronized by three flops on its own domain's clock, so assertion and
 release take effect within five cycles of that clock after the pin changes.
-Each must be held low for at least eight cycles of its own clock (16 core
-cycles for ``ctrl_rst_n``). The divider is cleared when the synchronized
-``ctrl_rst_n`` falls, and ``ctrl_phase`` follows the divider from any start.
-A four-state simulation resolves the divider only through that clear, so a
-simulation of power-up must hold ``ctrl_rst_n`` high for at least five core
-cycles while ``clk`` runs before asserting it. In silicon any starting phase
-of the divider is correct. ``rst_n`` must be asserted
-at power-up as well.
+STATUS[0] reads 1 within eight core cycles after ``rst_n`` falls and 0 within
+twelve core cycles after it rises. Each reset must be held low for at least
+eight cycles of its own clock (16 core cycles for ``ctrl_rst_n``). The divider
+is cleared when the synchronized ``ctrl_rst_n`` falls, and ``ctrl_phase``
+follows the divider from any start. A four-state simulation resolves the
+divider only through that clear, so a simulation of power-up must hold
+``ctrl_rst_n`` high for at least five core cycles while ``clk`` runs before
+asserting it. In silicon any starting phase of the divider is correct.
+``rst_n`` must be asserted at power-up as well.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,9 @@ The crossbar scheduler's credit state for this port must be reset by the same
 After power-up the counters load the reset value of CREDIT_INIT (16). To start
 with other counts, ``ctrl_rst_n`` is released first, CREDIT_INIT is written
 while ``rst_n`` is still low, and then ``rst_n`` is released. A CREDIT_INIT
-written later takes effect at the next core reset only.
+written within five core cycles after ``rst_n`` rises may or may not be loaded
+at that release, and one written later takes effect at the next core reset
+only.
 
 The function table is never reset. Its content after power-up is unknown, so
 software must clear the table or write every entry that traffic will use
@@ -466,16 +469,17 @@ the bank port for one core cycle, in which the header at the head of the skid
 buffer waits, so ``ig_ready`` can fall for one cycle after it. A header is
 never lost once accepted.
 
-``ig_stop[t]`` is registered. It is 1 while some VC's queue of type t has
-fewer free places than the headers of type t between the skid buffer and MAP
-(both included) plus two. A queue's free places are its limit (16, or
-``POSTED_DEPTH`` for posted) less its queued headers and less an admission
-not yet written. The sender must not present a new header of type t while
-``ig_stop[t]`` is 1. A header already presented and not yet accepted may stay.
-A sender that obeys this rule never makes MAP wait for queue room, so posted
-headers and completions pass blocked non-posted requests. ``ig_ready`` stays
-the only handshake, and a header that disobeys ``ig_stop`` is still handled
-correctly (it waits in MAP).
+``ig_stop[t]`` is registered. It is 1 after an edge if, before that edge, some
+VC's queue of type t had fewer free places than the headers of type t between
+the skid buffer and MAP (both included) plus three. A queue's free places are
+its limit (16, or ``POSTED_DEPTH`` for posted) less its queued headers and
+less an admission not yet written. The sender may present one new header of
+type t in the first cycle in which ``ig_stop[t]`` is 1, and none after that
+while it stays 1. A header already presented and not yet accepted may stay. A
+sender that obeys this rule never makes MAP wait for queue room, so posted
+headers and completions pass blocked non-posted requests (PCI Express Base
+Specification, section 2.4.1). ``ig_ready`` stays the only handshake, and a
+header that disobeys ``ig_stop`` is still handled correctly (it waits in MAP).
 
 With ``ig_stop`` obeyed, ``eg_ready`` at 1, enough credits and no table
 operation, ``ig_ready`` stays 1 and one header is accepted in every cycle.
@@ -486,8 +490,10 @@ Egress
 
 A header is transferred at a rising edge of ``clk`` at which ``eg_valid`` and
 ``eg_ready`` are both 1. While ``eg_valid`` is 1 and ``eg_ready`` is 0,
-``eg_hdr``, ``eg_sb`` and ``eg_vc`` stay unchanged. ``eg_ready`` may be low
-for any length of time, and no header is dropped for it.
+``eg_valid``, ``eg_hdr``, ``eg_sb`` and ``eg_vc`` stay unchanged. The only
+exception is a core reset, which drops the header and clears ``eg_valid``
+(section Resets). ``eg_ready`` may be low for any length of time, and no
+header is dropped for it.
 
 ``eg_credit`` is sampled at every rising edge of ``clk``, whether or not a
 header is transferred. Each VC has an 8-bit credit counter. A header of VC v
@@ -552,7 +558,9 @@ Latency and throughput
 The figures hold for an idle block: queues, hold buffer and output buffer
 empty, a credit in the header's VC, and no table operation while the header
 is in the skid buffer. Accepted at edge 0, a non-posted header is presented on
-``eg_valid`` from edge 8.
+``eg_valid`` from edge 8. A header that meets another at a grant edge can take
+one cycle more (a non-posted header accepted at edge 0 and a posted header
+accepted at edge 1 are both grantable at edge 7).
 
 Sustained throughput is one header per core cycle, 1,062.5 million headers
 per second, with ``eg_ready`` at 1, ``ig_stop`` obeyed, no table operations
@@ -578,6 +586,8 @@ following rules hold for every access.
   SLVERR. Such a read returns 0 and such a write changes nothing.
 * Writes to read-only registers are ignored and answered with OKAY. TBL_CMD
   reads as 0. Bits not listed read as 0 and ignore writes.
+* A write takes effect at the control edge that accepts it. A read accepted
+  at that edge or earlier returns the old value.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +713,8 @@ TBL_RDATA1 keep their values.
 * An operation is answered with SLVERR, and IRQ_STATUS[4] is set, if the core
   domain was in reset when it was issued (STATUS[0] = 1) or entered reset
   before the operation finished. An operation issued while STATUS[0] is 1 is
-  not carried out.
+  not carried out, but one accepted at the edge at which STATUS[0] falls is
+  carried out.
 
 Errors and interrupt
 --------------------
@@ -748,9 +759,9 @@ whose queue entry fails its parity check is still forwarded as read. The
 counters saturate at 0xFFFF, and any write clears a counter. The log keeps the
 first error after it was cleared and ignores later ones until it is cleared
 again. An event is visible in its counter, the log and IRQ_STATUS within four
-control cycles of the core cycle in which the header reaches MAP or the queue
-entry is read. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit,
-registered on the control clock.
+control cycles of the core cycle in which the header is in its ECC stage or
+the queue entry is read. ``irq`` is 1 while some IRQ_STATUS bit and its
+IRQ_ENABLE bit are both 1, registered on the control clock.
 
 Error injection
 ---------------
@@ -761,8 +772,14 @@ positions count over the whole word, so check bits can be hit as well. A and
 B should differ. One flip makes a correctable entry and two make an
 uncorrectable one. ERR_INJECT[24] stores the next admitted header with parity
 bit 0 inverted, which gives one queue parity error when that header is read.
+The header marked is the first one admitted in MAP after the control edge
+that accepts the write. Writing 1 to [24] while it still reads 1 arms no
+second flag.
+
 Each flag clears itself when it has been used, and a clear or a table read
-leaves the flags unchanged.
+leaves the flags unchanged. A table write refused because STATUS[0] was 1
+also leaves [16] and [17] set. Every other table write uses them, including
+one at an out-of-range index and one cut short by a core reset.
 
 
 Conflicts
@@ -777,8 +794,9 @@ Conflicts
    * - AXI table write and the lookup of the same entry
      - The write takes the bank port for one core cycle and the header at
        the head of the skid buffer waits. A lookup reads the whole old word
-       or the whole new one, never a mix. Headers accepted after the write's
-       response see the new entry. For headers accepted while the write is
+       or the whole new one, never a mix. Headers accepted before the write
+       is accepted see the old entry, and headers accepted after its
+       response see the new one. For headers accepted while the write is
        pending, old or new is not specified. Headers past their lookup keep
        the VC and policy they were given.
    * - AXI table read and a lookup
@@ -793,7 +811,8 @@ Conflicts
      - Answered with SLVERR and IRQ_STATUS[4] set. An interrupted write
        leaves the old or the new entry, which is not specified. An
        interrupted clear leaves part of the table cleared, and software must
-       repeat it.
+       repeat it. A read answered with SLVERR leaves TBL_RDATA0 and
+       TBL_RDATA1 unchanged.
    * - Control reset and a table operation in progress
      - No response is given. Whether the operation completes in the core
        domain is not specified.

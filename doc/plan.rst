@@ -87,15 +87,13 @@ timing repair. SRAMs, the clock mux and the synchronizers are instantiated
 through wrappers only, and clock gates are inferred by synthesis from
 enabled registers. The scoreboard dominates and scales with the posted depth
 P (``POSTED_DEPTH``), which may be set from 12 to 16. Posted headers beyond
-P per VC are held at ingress. The full design synthesized to 53,259 cells at P = 16, 49,658 at
-P = 15 and 48,433 at P = 14, and placement removes about 900 of them (ties
-and buffers). P = 14 would come nearest the planned 48,000 placed cells, but
-its 7,233 um2 of cells fill the outline only to 50.6%. A 53% outline at 1.6:1
-for that netlist would be 234.3 um wide, shorter than the north macro row
-with its pin channels (234.5 um). P is therefore 16, which fills the outline
-to 52.4% and places 52,338 cells, 9% over the estimate. The scoreboard's
-head-and-next selection and its 32 x P tag compares make up most of the
-difference (about 16,000 cells at P = 16).
+P per VC are held at ingress. The full design synthesized to 53,259 cells at
+P = 16, 49,658 at P = 15 and 48,433 at P = 14 (run record *Posted depth*).
+P is 14, the depth nearest the planned 48,000 placed cells. The frozen RTL
+synthesizes to 48,412 cells and places 48,383 (run record *Closure run*).
+Its netlist as it enters placement, with scan flops, fills the outline within
+the 53% target (section Floorplan), so the outline and the macro rows sized
+at P = 16 are kept.
 
 
 Pipeline
@@ -266,13 +264,20 @@ at that edge makes two, and the rule drops ``ig_ready`` for one cycle. Table
 operations at edges j and j + 2 under full traffic give skid occupancies of
 2, 1, 2, 1 and never three.
 
-``ig_stop[t]`` is 1 while some VC's queue of type t has fewer free places
-than the headers of type t from the skid buffer up to MAP plus two. The count
-is taken before the edge that registers ``ig_stop``, so the margin of two
-covers the header accepted at that edge and one that was already presented
-when ``ig_stop`` rose. A sender that obeys ``ig_stop`` never lets MAP wait for
-room, so a blocked non-posted queue cannot hold posted headers and
-completions at ingress.
+``ig_stop`` keeps MAP from waiting for queue room, so that a blocked
+non-posted queue cannot hold posted headers and completions at ingress.
+``ig_stop[t]`` is registered high when, for some VC, the queued headers of
+type t, an admission not yet written and the headers of type t from the skid
+buffer up to MAP, plus three, exceed the queue's limit (``POSTED_DEPTH`` for
+posted, 16 for the other types). The count is taken before the edge that
+registers ``ig_stop``, so it does not yet hold the header accepted at that
+edge. The count rises by at most one a cycle, and when the compare first
+holds it is the limit less two, which leaves two places. The header accepted
+at the edge that raises ``ig_stop`` takes one. The other is for one header
+that the sender presents in the following cycle, because its ``ig_valid``
+register was set at that edge from the ``ig_stop`` it saw before the edge. A
+sender that presents nothing once it sees ``ig_stop`` stops up to one place
+earlier.
 
 
 Ordering scoreboard
@@ -462,13 +467,17 @@ cycle of a control reset, which fixes the phase and resolves it in four-state
 simulation. The two clocks are synchronous, and paths between them are timed
 as single core-cycle paths with no multicycle exception.
 
-The capture mode is needed because in test mode the control flops are
-clocked through the mux's test input and skip the divider. They then sit
-about 150 ps at SS (the divider's clock to output and its inverter) earlier
-in the tree than in func, which takes that much hold margin from paths
-launched in the control domain. Func does not time that arrangement, and
-shift does not time the functional inputs of the flops, so capture mode is
-timed at both corners. The flow repairs func only, so capture and shift are
+In test mode the control flops are clocked through the mux's test input
+and skip the divider. That input hangs behind LVT buffers beside the mux,
+added after the tree is built until it arrives within 10 ps of the divider
+path at SS (134.8 against 133.2 ps, run record *Closure: clock tree*), so
+the control flops land where they land in func. The match is made at one
+corner on placement estimates, between a buffer chain and the divider's
+clock to output with its inverter, which differ across corners and under
+OCV. Func does not time the test input, and shift does not time the
+functional inputs of the flops. Capture mode is therefore the only mode that
+times the functional paths with the control flops on the test input, and it
+is timed at SS and FF. The flow repairs func only, so capture and shift are
 repaired for hold at global route, one mode per session, and func is
 repaired once more after them.
 
@@ -574,7 +583,7 @@ caps, the clock tree, repair buffers and fill are left out. It must lie within
 53% plus or minus 1 point. The frozen RTL at ``POSTED_DEPTH`` 14 fills the core
 to 52.7% (7,971 um2 of cells and 10,955 um2 of macros in 35,928 um2), against
 50.6% for the synthesized netlist before scan replacement (``make
-check-outline`` on the flow of this release).
+check-outline``, run record *Third full run*).
 
 * Data flows west to east along a central band. The banks stand in two rows
   along the long sides in the western 60%, flush with the core edge, hosts 0

@@ -235,7 +235,7 @@ module vcr_ingress #(
     stop_next = 3'd0;
     for (int vc = 0; vc < 8; vc++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        if (6'(queue_count[3 * vc + kind]) + 6'(queue_reserved[3 * vc + kind]) + 6'(type_flight_map[kind]) + 6'd2
+        if (6'(queue_count[3 * vc + kind]) + 6'(queue_reserved[3 * vc + kind]) + 6'(type_flight_map[kind]) + 6'd3
             > (kind == 0 ? 6'(POSTED_DEPTH) : 6'd16)) begin
           stop_next[kind] = 1'b1;
         end
