@@ -141,9 +141,11 @@ when the harm is confined to a misuse or to an area or quality figure.
        headers and completions behind it, which must be able to pass it.
      - serious
      - ``ig_stop[2:0]`` tells the sender per type when a queue could fill,
-       so an obedient sender never makes MAP wait. ``ig_ready`` stays the
-       only handshake.
-     - test=cases (``ig_stop``), test=backpressure
+       with a margin of two places, so an obedient sender never makes MAP
+       wait, even one whose ``ig_valid`` register is set from ``ig_stop``.
+       ``ig_ready`` stays the only handshake.
+     - test=cases (``ig_stop``), test=backpressure (strict and registered
+       senders)
    * - SR2
      - A control reset alone reloaded the credit counters, with the same
        overrun as DR6.
