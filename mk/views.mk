@@ -31,7 +31,7 @@ $(VIEWS_DIR)/$(1)/vcr.v: $(2)/6_final.odb
 
 $(VIEWS_DIR)/$(1)/vcr_%.sdc: constraints/vcr_%.sdc $(2)/6_final.odb $(VIEWS_DIR)/$(1)/vcr_ss.spef views/mode_sdc.tcl
 	@mkdir -p $$(@D) $(VIEWS_DIR)/work/$(1)
-	VIEWS_DB=$(2)/6_final.odb VIEWS_MODE_SDC=$$< VIEWS_OUT=$$@ VIEWS_SPEF=$(VIEWS_DIR)/$(1)/vcr_ss.spef \
+	VIEWS_DB=$(2)/6_final.odb VIEWS_MODE_SDC=$$< VIEWS_OUT=$$@ VIEWS_SPEF=$(VIEWS_DIR)/$(1)/vcr_ss.spef VIEWS_WORK=$(VIEWS_DIR)/work/$(1) \
 	  VIEWS_LIBS="$$$$($$(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p')" \
 	  $$(VIEWS_OPENROAD) views/mode_sdc.tcl > $(VIEWS_DIR)/work/$(1)/sdc_$$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/work/$(1)/sdc_$$*.log; exit 1; }

@@ -1,4 +1,4 @@
-foreach name {VIEWS_DB VIEWS_LIBS VIEWS_SPEF VIEWS_MODE_SDC VIEWS_OUT} {
+foreach name {VIEWS_DB VIEWS_LIBS VIEWS_SPEF VIEWS_MODE_SDC VIEWS_OUT VIEWS_WORK} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "error: $name is not set"
     exit 1
@@ -8,7 +8,29 @@ foreach name {VIEWS_DB VIEWS_LIBS VIEWS_SPEF VIEWS_MODE_SDC VIEWS_OUT} {
 # the mode's constraints with the tree built, written out resolved, so that the port delays taken
 # from the mean clock arrival stand as numbers and the file needs no helper script
 read_db $::env(VIEWS_DB)
-foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
+
+# OpenSTA passes no clock through an ICG whose SE is held at 1, as in shift mode, so the
+# registers behind clock gates would drop out of the mean arrival. Sign-off drops the arc's
+# condition, and so does a run-time copy of each library that has it.
+set condition {when : "(ENA) + (!ENA * SE)";}
+foreach lib $::env(VIEWS_LIBS) {
+  if {[string match *.gz $lib]} {
+    read_liberty $lib
+    continue
+  }
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {[string first $condition $text] < 0} {
+    read_liberty $lib
+    continue
+  }
+  set copy [file join $::env(VIEWS_WORK) [file tail $lib]]
+  set file [open $copy w]
+  puts -nonewline $file [string map [list $condition ""] $text]
+  close $file
+  read_liberty $copy
+}
 
 # The reference register is chosen when the constraints are read, so the extracted wires come
 # first, as in sign-off. Otherwise the choice is made without the tree's wires.
