@@ -186,10 +186,14 @@ if {$task eq "repair"} {
   dict for {pair count} $swaps {
     puts $report [format "swap %-28s to %-28s %6d" {*}$pair $count]
   }
+  # in a round without swaps repair_design stopped with EST-0104 (inconsistent parasitics state)
+  # on the parasitics read at the start of the session, so they are estimated and read again
   if {[dict size $swaps]} {
     legalize $placed
     reestimate $placed
     puts $report [summary swapped]
+  } else {
+    reestimate $placed
   }
 
   # slew and capacitance
