@@ -129,6 +129,26 @@ columns stay empty until global and detailed routing have run.
      - stopped
      - 17,965
 
+   * - fifth run (``ig_stop`` repair, parasitics before constraints)
+     - ``4c3ceb7``
+     - GDS and sign-off, SIGNOFF PASS for ``vcr``, extracted parasitics
+     - +16.1
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 at routing, 0 judged markers in the deck
+     - 17,998
+   * - fifth run, late-kit ECO
+     - ``4c3ceb7``
+     - ECO in two rounds (the second by hand after the EST-0104 fix), GDS and sign-off on the late kit,
+       SIGNOFF PASS for ``vcr_eco``
+     - +11.2
+     - 0
+     - +8.0 (FF)
+     - (unchanged)
+     - 0 at routing, 0 judged markers in the deck
+     - 17,998
+
 Records
 -------
 
@@ -147,6 +167,8 @@ Records
 * ``fourth_run.rst``: release 1.0's hold buffers classified, the chains stitched again by clock leaf,
   the derived hold margin and the ``eg_ready`` distribution in the fourth run from an empty build
   folder, and the one-pass ECO's first trial.
+* ``fifth_run.rst``: the ``ig_stop`` repair and the parasitics read before the constraints, laid out from an
+  empty build folder, with the ECO that routes every signal net again after its swaps.
 * ``vcr_routed.png``: the routed design of the last full run, written by ``make layout-picture-routed``.
 * ``second_run.rst``: the second run from an empty build folder through the whole sign-off run (flow of
   ``7190566``): clock pin slew at TT closed, setup and slew missed on the ``eg_ready`` path after the routed
