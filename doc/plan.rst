@@ -89,8 +89,8 @@ enabled registers. The scoreboard dominates and scales with the posted depth
 P (``POSTED_DEPTH``), which may be set from 12 to 16. Posted headers beyond
 P per VC are held at ingress. The full design synthesized to 53,259 cells at
 P = 16, 49,658 at P = 15 and 48,433 at P = 14 (run record *Posted depth*).
-P is 14, the depth nearest the planned 48,000 placed cells. The frozen RTL
-synthesizes to 48,412 cells and places 48,383 (run record *Closure run*).
+P is 14, the depth nearest the planned 48,000 placed cells. The RTL
+synthesizes to 48,757 cells and places 48,598 (run record *Fifth run*).
 Its netlist as it enters placement, with scan flops, fills the outline within
 the 53% target (section Floorplan), so the outline and the macro rows sized
 at P = 16 are kept.
@@ -580,10 +580,10 @@ of cells) fills it to 52.4%, and 54.7% once taps are placed.
 Starting utilization is the standard-cell area of the netlist as it enters
 placement, scan flops included, plus the macros, over the core. Well taps, end
 caps, the clock tree, repair buffers and fill are left out. It must lie within
-53% plus or minus 1 point. The frozen RTL at ``POSTED_DEPTH`` 14 fills the core
-to 52.7% (7,971 um2 of cells and 10,955 um2 of macros in 35,928 um2), against
-50.6% for the synthesized netlist before scan replacement (``make
-check-outline``, run record *Third full run*).
+53% plus or minus 1 point. The RTL at ``POSTED_DEPTH`` 14 fills the core
+to 52.8% (8,005 um2 of cells and 10,955 um2 of macros in 35,928 um2), against
+50.7% for the synthesized netlist before scan replacement (``make
+check-outline``, run record *Fifth run*).
 
 * Data flows west to east along a central band. The banks stand in two rows
   along the long sides in the western 60%, flush with the core edge, hosts 0
