@@ -12,13 +12,13 @@ Signals are routed on M1 to M7 and the supply on M8 and M9. What is seen at
 the ports and registers is specified in *Jubbah-VCR ports and registers*, and
 the design and its clock tree in *Jubbah-VCR specification*.
 
-Figures that depend on the routed database come from the third full run (run
-record *Third full run*, RTL freeze ``7190163``, ``POSTED_DEPTH`` 14, flow of
-``fe9a363``), whose sign-off run passed every check, except the late-kit
-figures under Hand-off views, which come from the ECO database of release 1.0.
-Each such table names its run and is replaced when a later run supersedes it. Figures that rest on the
-kit's abstract SRAM views, which have a typical corner only, are marked as
-estimates.
+Figures that depend on the routed database come from the fifth run (run
+record *Fifth run: ig_stop repair laid out*), with the RTL of ``4c3ceb7``,
+which carries the ``ig_stop`` repair, ``POSTED_DEPTH`` 14 and the flow of
+``ab8542c``. The late-kit figures under Hand-off views come from the ECO
+database of the same run. Both databases passed every check of their sign-off
+runs. Each table names its run. Figures that rest on the kit's abstract SRAM
+views, which have a typical corner only, are marked as estimates.
 
 
 Hand-off views
@@ -64,26 +64,68 @@ the block's tree as built. The clocks are propagated in every file.
 
 With the kit's late update (*Jubbah-VCR specification*, section Late kit update),
 the ECO database is the one to integrate, and ``build/views/eco`` its set.
-Its outline, pins, supply pins and macros are those of the third full run (the
-sign-off command's frozen comparison found 0 changes), so the pin, supply and
-outline tables below hold for it. The figures that differ, from the ECO
-database's sign-off run and ``make views-eco`` of release 1.0:
+Its outline, pins, supply pins and macros are those of the signed-off
+database. The sign-off command's frozen comparison and ``make check-eco`` found
+no change, and the two abstracts are identical, so the pin, supply and outline
+tables below hold for it.
 
-* setup slack at SS in the functional mode +3.4 ps, hold slack +9.6 ps (SS,
-  scan input); workload power 141.6 mW at TT; static IR drop 1.35% on VSS and
-  1.33% on VDD;
-* mean clock arrival of the core-clock registers 293.3 ps at SS and 191.5 ps
-  at FF, of the control-clock registers 286.8 ps and 171.6 ps; latest core
-  flop 342.3 ps at SS (``make check-clock`` on the ECO database);
-* model arcs at SS and FF: ingress setup 172.2 and 115.4 ps, hold 186.0 and
-  140.7 ps; egress setup 124.6 and 100.0 ps, hold 175.9 and 138.1 ps; clock
-  to output of ``eg_*`` 418.6 to 519.6 ps at SS and 260.3 to 312.0 ps at FF,
-  of ``ig_ready`` and ``ig_stop`` 485.1 to 604.5 ps and 305.2 to 368.9 ps.
+Under the late kit, setup slack at SS in the functional mode is +11.2 ps. Hold
+slack is +8.0 ps at FF, on the write data input of a table bank, and at least
++14.0 ps at SS. The workload power at TT is 140.3 mW, and the static IR drop is
+1.36% on VSS and 1.33% on VDD. The clock arrivals and model arcs that differ
+from the signed-off database's are listed below.
 
-A neighbour's register at the mean core-clock arrival then has 475.7 ps at SS
-for an ingress path (941.2 - 172.2 - 293.3), and its clock may lead that
-mean by 50.8 ps at FF (191.5 - 140.7) before its ingress paths need hold
-repair, as worked out for the third run under Timing models.
+.. list-table:: ECO database, fifth run
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - Mean clock arrival over core-clock registers
+     - 282.6 ps
+     - 183.0 ps
+     - sign-off run
+   * - Mean clock arrival over control-clock registers
+     - 283.6 ps
+     - 167.7 ps
+     - sign-off run
+   * - Latest core flop
+     - 338.8 ps
+     - 218.1 ps
+     - ``make check-clock``
+   * - Setup arc of ``ig_valid``, ``ig_hdr``, ``ig_sb``
+     - 179.9 ps
+     - 91.3 ps
+     - ``make views-eco``
+   * - Hold arc of ``ig_valid``, ``ig_hdr``, ``ig_sb``
+     - 182.0 ps
+     - 135.3 ps
+     - ``make views-eco``
+   * - Setup arc of ``eg_ready``, ``eg_credit``
+     - 135.8 ps
+     - 104.9 ps
+     - ``make views-eco``
+   * - Hold arc of ``eg_ready``, ``eg_credit``
+     - 156.5 ps
+     - 125.6 ps
+     - ``make views-eco``
+   * - Clock to output of ``ig_ready``, ``ig_stop``, 4 fF
+     - 429.0 to 480.3 ps
+     - 264.8 to 283.7 ps
+     - ``make views-eco``
+   * - Clock to output of ``eg_valid``, ``eg_hdr``, ``eg_sb``, ``eg_vc``, 4 fF
+     - 392.9 to 481.7 ps
+     - 243.7 to 284.4 ps
+     - ``make views-eco``
+
+The arcs are read from the ECO set's models in the same way as the model arc
+table under Timing models. A neighbour's register at the mean core-clock
+arrival then has 478.7 ps at SS for an ingress path (941.2 - 179.9 - 282.6),
+and its clock may lead that mean by 47.7 ps at FF (183.0 - 135.3) before its
+ingress paths need hold repair, as worked out for the signed-off database
+under Timing models.
 
 Every set is checked before ``make views`` or ``make views-eco`` succeeds. The
 script ``check/views.tcl`` requires each view to exist and not be empty, each
@@ -110,7 +152,7 @@ into the die.
 
 .. signal pin table, generated by views/pin_table.tcl
 
-.. list-table:: Signal pins, third full run
+.. list-table:: Signal pins, fifth run
    :header-rows: 1
    :widths: 26 8 8 8 8 14 14 14
 
@@ -422,7 +464,7 @@ into the die.
 .. end of signal pin table
 
 The abstract obstructs every layer from M1 to M9 over the block, up to
-y = 153.491 um. The strip of 0.68 um above it holds no shapes of the block.
+y = 153.539 um. The strip of 0.63 um above it holds no shapes of the block.
 
 
 Supply
@@ -436,7 +478,7 @@ taken from the specification.
 
 .. supply pin table, generated by views/pin_table.tcl
 
-.. list-table:: Supply pins, third full run
+.. list-table:: Supply pins, fifth run
    :header-rows: 1
    :widths: 10 10 14 10 12 22 22
 
@@ -494,7 +536,7 @@ and in its own grid. A top that feeds each strap at a few points only also
 adds the drop along the straps between those points, and must count it in its
 own share.
 
-.. list-table:: Static IR drop, third full run, sign-off run (estimate)
+.. list-table:: Static IR drop, fifth run, sign-off run (estimate)
    :header-rows: 1
    :widths: 16 16 16 52
 
@@ -524,7 +566,7 @@ The power comes from the sustained workload of the testbench (5,000 headers
 in 5,000 core cycles), in the functional mode at TT, with the activity of a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Workload power at TT, third full run, sign-off run
+.. list-table:: Workload power at TT, fifth run, sign-off run
    :header-rows: 1
    :widths: 60 20 20
 
@@ -532,26 +574,26 @@ simulation without cell delays, so glitch power is left out.
      - Power
      - Note
    * - Clock network
-     - 9.5 mW
+     - 8.5 mW
      -
    * - Registers
      - 8.0 mW
      -
    * - Combinational logic
-     - 6.5 mW
+     - 6.3 mW
      -
    * - SRAM macros, from their Liberty and the specification's allowance
        (1.2 mW a bank, 1.5 mW a queue macro)
      - 116.8 mW
      - estimate
    * - Total
-     - 140.7 mW
+     - 139.5 mW
      - estimate
    * - Leakage, included above
      - 2.8 mW
      -
 
-At 0.7 V the total is 200 mA on each rail. The SRAM share rests on the kit's
+At 0.7 V the total is 199 mA on each rail. The SRAM share rests on the kit's
 abstract memories, whose Liberty has a typical view only, and the
 specification's allowance is added to it, so the total is an upper estimate.
 
@@ -568,7 +610,7 @@ ports must be clocked at the mean arrival of the block's registers below,
 counted from the same tap. The port budgets are measured against that mean
 arrival.
 
-.. list-table:: Clock arrival after the ``clk`` pin, third full run, with OCV
+.. list-table:: Clock arrival after the ``clk`` pin, fifth run, with OCV
    :header-rows: 1
    :widths: 50 14 14 22
 
@@ -577,34 +619,34 @@ arrival.
      - FF
      - Source
    * - Mean over core-clock registers
-     - 281.4 ps
-     - 183.1 ps
+     - 272.6 ps
+     - 176.2 ps
      - sign-off run
    * - Mean over control-clock registers
-     - 281.8 ps
-     - 168.5 ps
+     - 276.9 ps
+     - 163.4 ps
      - sign-off run
    * - Latest core flop
-     - 328.4 ps
-     - 220.2 ps
+     - 326.7 ps
+     - 209.4 ps
      - ``make check-clock``
    * - Latest control flop
-     - 311.4 ps
-     - 192.3 ps
+     - 310.0 ps
+     - 183.2 ps
      - ``make check-clock``
    * - Latest macro clock pin
-     - 294.1 ps
-     - 196.8 ps
+     - 289.5 ps
+     - 188.1 ps
      - ``make check-clock``
    * - Skew over flops and macro clock pins
-     - 62.7 ps
-     - 47.5 ps
+     - 61.8 ps
+     - 40.4 ps
      - ``make check-clock``
 
 All figures are taken on the extracted design with ``clk`` driven by a
 BUFx4, as the SDC sets it. That driver adds about 10 ps at SS, which the
 timing models leave out. The design's own share for skew among flops, 50 ps,
-is exceeded at SS (54.0 ps) and met at FF (41.3 ps); the specification's
+is exceeded at SS (61.8 ps) and met at FF (40.4 ps). The specification's
 80 ps over flops and macros is met at both.
 
 
@@ -706,7 +748,7 @@ model's tables, which depend on the load alone.
 
 .. model arc table, generated by views/arc_table.tcl
 
-.. list-table:: Model arcs, third full run, from ``make views`` on its database
+.. list-table:: Model arcs, fifth run, from ``make views`` on its database
    :header-rows: 1
    :widths: 30 30 20 20
 
@@ -716,48 +758,48 @@ model's tables, which depend on the load alone.
      - FF
    * - ``ig_valid``, ``ig_hdr``, ``ig_sb``
      - setup
-     - 186.6 ps
-     - 124.1 ps
+     - 177.3 ps
+     - 90.4 ps
    * -
      - hold
-     - 180.6 ps
-     - 133.6 ps
+     - 183.8 ps
+     - 135.2 ps
    * - ``eg_ready``, ``eg_credit``
      - setup
-     - 160.4 ps
-     - 101.3 ps
+     - 139.4 ps
+     - 103.5 ps
    * -
      - hold
-     - 160.8 ps
-     - 130.6 ps
+     - 169.4 ps
+     - 128.3 ps
    * - ``ig_ready``, ``ig_stop``
      - clock to output, 4 fF
-     - 473.2 to 589.7 ps
-     - 294.5 to 356.8 ps
+     - 423.0 to 467.5 ps
+     - 259.1 to 276.2 ps
    * - ``eg_valid``, ``eg_hdr``, ``eg_sb``, ``eg_vc``
      - clock to output, 4 fF
-     - 410.2 to 507.5 ps
-     - 253.8 to 303.2 ps
+     - 388.8 to 469.6 ps
+     - 240.0 to 277.8 ps
    * - ``ctrl_phase``
      - clock to output, 4 fF
-     - 579.5 to 580.6 ps
-     - 327.2 to 327.3 ps
+     - 504.9 to 528.6 ps
+     - 291.3 to 291.8 ps
    * - ``scan_in``
      - setup
-     - -28.2 ps
-     - -19.9 ps
+     - -49.5 ps
+     - -35.9 ps
    * -
      - hold
-     - 204.4 ps
-     - 133.0 ps
+     - 205.8 ps
+     - 136.0 ps
    * - ``scan_out``
      - clock to output, 4 fF
-     - 426.2 to 609.8 ps
-     - 258.7 to 367.5 ps
+     - 438.1 to 606.8 ps
+     - 260.4 to 363.3 ps
    * - ``clk``
      - clock tree path, earliest and latest rising
-     - 25.5 and 302.1 ps
-     - 16.8 and 204.9 ps
+     - 24.8 and 300.5 ps
+     - 16.2 and 194.6 ps
 
 ``scan_out[15]`` has no arc in either model.
 
@@ -765,22 +807,23 @@ model's tables, which depend on the load alone.
 
 The latest rising clock path is the latest core flop of the clock table
 without the 5% OCV derate and less the 10.7 ps of its BUFx4 driver
-(328.4 / 1.05 - 10.7 = 302.1 ps at SS), and the earliest is the divider flop,
+(326.7 / 1.05 - 10.7 = 300.4 ps at SS, within rounding of the model's
+300.5 ps), and the earliest is the divider flop,
 which is tapped beside the trunk buffer. The resets have setup arcs only, since they
 are timed into their synchronizers alone. ``scan_en`` and ``test_mode`` have
 no arcs, because the functional mode holds them at 0.
 
 The models give the top more room than the port budgets do. At SS an ingress
-input must arrive 941.2 - 186.6 = 754.6 ps after the edge at the ``clk`` pin,
-and a neighbour's register clocked at the mean core-clock arrival of 281.4 ps
-then has 473.2 ps for its path, against a budget of 376 ps. The difference of
-about 97 ps holds the block's OCV, the clock uncertainty and the block's own slack
+input must arrive 941.2 - 177.3 = 763.9 ps after the edge at the ``clk`` pin,
+and a neighbour's register clocked at the mean core-clock arrival of 272.6 ps
+then has 491.3 ps for its path, against a budget of 376 ps. The difference of
+about 115 ps holds the block's OCV, the clock uncertainty and the block's own slack
 at sign-off. The top must not spend it, and the port budgets stay its limit.
 
 The hold arcs show how far a neighbour's clock may lead the block's. At FF an
-ingress input must hold until 133.6 ps after the edge at the pin, while a
-register at the mean core-clock arrival of 183.1 ps launches 49.5 ps later. A
-neighbour's clock can therefore lead that mean by 49.5 ps, plus its own
+ingress input must hold until 135.2 ps after the edge at the pin, while a
+register at the mean core-clock arrival of 176.2 ps launches 41.0 ps later. A
+neighbour's clock can therefore lead that mean by 41.0 ps, plus its own
 clock-to-output and wire delay and less the top's hold uncertainty, before
 its ingress paths need hold repair.
 
