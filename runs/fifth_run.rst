@@ -164,6 +164,9 @@ same port reference registers as the sign-off runs' own constraints in every mod
 capture ``u_map.hold_entry[284]``. Before the views read the Liberty without the ICG arc's condition,
 the shift view had taken ``u_order.posted_tag[376]``.
 
+``signoff run --release`` on both configurations then gave **SIGNOFF PASS**, 29 checks for ``vcr`` and
+30 for ``vcr_eco``, side by side with 7 jobs each, in about 28 minutes.
+
 What was not run or not shown: one ``make signoff`` over the whole, and ``make eco`` at ``ab8542c`` in
 one call. The flow's own shift-mode sessions still time no register behind a clock gate (the OpenSTA
 behaviour above), which sign-off covers.
