@@ -99,9 +99,11 @@ Late-kit ECO database (`vcr_eco`), fifth run:
   Both mutant survivors are shown there to change no output.
 - The clock wires on M5 and M6 have double spacing but the minimum width, because the kit's width table has
   no double width on either layer (0.024, then 0.12 um on M5; 0.032, then 0.16 um on M6).
-- The late-kit ECO routes every signal net again after its swaps (43.5 minutes on 14 threads in the fifth run, partly beside a sign-off run), since incremental
-  routes of some 5,000 changed nets stopped on DRT-1231 at pins that they were not asked to route and did
-  not converge (fourth run). A second round, where needed, routes incrementally.
+- The late-kit ECO routes every signal net again after its swaps (43.5 minutes on 14 threads in the
+  fifth run, partly beside a sign-off run), since incremental routes of some 5,000 changed nets stopped
+  on DRT-1231 at pins that they were not asked to route and did not converge (fourth run). A second
+  round, where needed, routes incrementally, and that walks the whole die however few nets changed
+  (21.5 minutes for 33 nets in the fifth run).
 - `eco/eco.tcl` and `flow/route_eco.tcl` each have their own routing and DRT-1231 steps, so that a change
   to the ECO does not rerun the frozen flow.
 
