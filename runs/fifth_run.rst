@@ -167,6 +167,15 @@ the shift view had taken ``u_order.posted_tag[376]``.
 ``signoff run --release`` on both configurations then gave **SIGNOFF PASS**, 29 checks for ``vcr`` and
 30 for ``vcr_eco``, side by side with 7 jobs each, in about 28 minutes.
 
-What was not run or not shown: one ``make signoff`` over the whole, and ``make eco`` at ``ab8542c`` in
-one call. The flow's own shift-mode sessions still time no register behind a clock gate (the OpenSTA
+To check the fix in one call, ``make`` built the ECO's routed database again at ``ab8542c`` in a
+separate build folder on the same frozen database (``ECO_FROZEN_DIR``, 14 threads, alone). Its first
+round gave the same swaps, repairs and slacks line for line (the full route took 2,510 s alone, against
+2,613 s partly shared), and its second round's repair session ran without EST-0104 and again read
++11.0 ps with 33 nets changed. Its incremental route of those nets ended with 0 violations
+in 1,273 s, the six reports passed with the same slacks (+11.2 ps at SS, +8.0 ps at FF), and the make
+call wrote the routed ECO database, so ``make eco`` at ``ab8542c`` runs both rounds in one call (about
+1 h 25 min to the routed database). Its finish stage was not run, since it follows from that database
+as in the signed-off ECO.
+
+What was not run or not shown: one ``make signoff`` over the whole. The flow's own shift-mode sessions still time no register behind a clock gate (the OpenSTA
 behaviour above), which sign-off covers.

@@ -25,7 +25,10 @@ spoiled-input run passed. The figures below are that run's, the fifth run (`runs
   then `make eco` beside `make signoff-vcr`, then `make signoff-eco`. The ECO's second round stopped on
   EST-0104 in that `make eco`, and after the fix (`ab8542c`) it was run by hand on the first round's
   database with the sessions and arguments that `mk/eco.mk` gives (`runs/fifth_run.rst`). It was not
-  one `make signoff`, and `make eco` at `ab8542c` has not run as one call.
+  one `make signoff`. A later `make` of the ECO at `ab8542c` in a separate build folder, on the same
+  frozen database, repeated the first round exactly and ran the second round's repair session without
+  the stop, with the same figures; it then routed 33 nets with 0 violations and ended with every mode met (setup
+  +11.2 ps at SS, hold +8.0 ps at FF), so `make eco` at `ab8542c` runs both rounds in one call.
 - `make views views-eco views-check-bad` built and checked both hand-off sets. The SDC views name the
   same port reference registers as sign-off in all three modes.
 - `signoff run --release` then gave **SIGNOFF PASS** on both: 29 checks for `vcr` and 30 for `vcr_eco`.
